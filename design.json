@@ -1,0 +1,32 @@
+{
+  "top": "eumeces_prs",
+  "files": [
+    "rtl/prs_sync.sv",
+    "rtl/prs_clock_gate.sv",
+    "rtl/prs_sram_64x28.sv",
+    "rtl/prs_sram_64x21.sv",
+    "rtl/eumeces_prs.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 0.833, "target_ns": 0.833},
+    {"port": "clk_reg", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "eumeces_prs_tb",
+    "files": ["model/prs_model_pkg.sv", "tb/eumeces_prs_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/prs_model_pkg.sv",
+  "macros": ["fakeram7_64x28", "fakeram7_64x21"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "throughput_gpps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,444 @@
+Eumeces-PRS specification
+=========================
+
+Eumeces-PRS is the L2 to L4 header parser of one 800 Gb/s switch pipe. Every cycle of
+``clk_core`` it can take a 128-byte header window, find the protocol stack in it, select one
+of 64 profiles, extract up to eight user-defined 16-bit fields and pack a 384-bit lookup key.
+The pipe never stalls: one header per cycle is 1.2 Gpps at 833 ps, against the 1.19 Gpps of
+800 Gb/s carried in 64-byte frames with 20 bytes of preamble and gap. Every key leaves
+exactly 12 cycles after its header, within the bound of 13.
+
+The block is one flat partition, ``eumeces_prs``, in the ASAP7 kit. Ports, registers and the
+outcome of every access are given in the interface specification. This document gives the
+function, the pipeline, the floorplan, the clocking, the power grid and scan.
+
+Parsing
+-------
+
+Window and length
+~~~~~~~~~~~~~~~~~
+
+Byte *k* of the window is ``hdr_data[1023-8k -: 8]``; byte 0 is the first byte on the wire.
+``hdr_len`` is the index of the last valid byte, so the window holds ``hdr_len`` + 1 valid
+bytes (1 to 128). Bytes above ``hdr_len`` can hold anything and never change the result.
+
+A header of *n* bytes at offset *a* is *within length* when ``a + n - 1 <= hdr_len``. Every
+layer has a header length, given below. A layer is present only when its whole header is
+within length. A layer whose header is cut by ``hdr_len`` is absent, every later layer is
+absent too, and the header is flagged *truncated*. A layer whose header breaks one of the
+rules below is absent, every later layer is absent, and the header is flagged *parse error*.
+Absent layers have type code none, and their anchors and fixed fields read zero.
+
+16-bit fields are big-endian: the field at byte *b* is ``{byte[b], byte[b+1]}``.
+
+Layers
+~~~~~~
+
+The parse below is written as a sequential walk. The hardware evaluates every step at every
+position where its layer can start, so the walk is only the definition of the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - rule
+   * - Ethernet
+     - Header of 14 bytes at offset 0 (destination, source, type field at 12). When
+       ``hdr_len`` < 13 the header is truncated and nothing else is present.
+   * - VLAN tags
+     - Let *p* = 12. While fewer than two tags have been taken and the type field at *p* is
+       0x8100 or 0x88A8, a tag is taken at *p*: its header is 6 bytes (TPID, TCI and the
+       next type field), its TCI is the field at *p* + 2, and *p* advances by 4. A tag whose 6
+       bytes are not within length is truncated. A third TPID is not a tag: it is the
+       EtherType.
+   * - EtherType
+     - The field at the final *p* (12, 16 or 20) is the innermost EtherType, and the L3 area
+       begins at *q* = *p* + 2.
+   * - MPLS
+     - When the EtherType is 0x8847 or 0x8848, labels of 4 bytes follow at *q*, *q* + 4 and
+       *q* + 8. Each label must be within length (else truncated). The bottom-of-stack bit is
+       bit 0 of the label's third byte. The first label with that bit set ends the stack, and
+       L3 starts after it. Three labels without it are a parse error. The L3 type after MPLS
+       follows the version nibble (bits 7:4 of the first L3 byte): 4 is IPv4, 6 is IPv6, and
+       anything else is other. Reading the nibble needs one byte within length.
+   * - L3 without MPLS
+     - L3 starts at *q*. EtherType 0x0800 is IPv4 and 0x86DD is IPv6; any other value is L3
+       other. IPv4 whose version nibble is not 4, and IPv6 whose nibble is not 6, is a parse
+       error.
+   * - IPv4
+     - Needs IHL of at least 5 (else parse error). Header of 4 x IHL bytes. IPv4 options are
+       flagged when IHL > 5. The fragment flag is set when MF is 1 or the fragment offset is
+       nonzero. A fragment with a nonzero offset has no L4 (type none, not an error).
+   * - IPv6
+     - Header of 40 bytes. Extension headers are not parsed: any next header other than
+       TCP or UDP is L4 other.
+   * - L3 other
+     - Present when its first byte is within length; it has no fields and no L4.
+   * - L4
+     - Starts at L3 + 4 x IHL (IPv4) or L3 + 40 (IPv6). Protocol or next header 6 is TCP,
+       17 is UDP, and anything else is L4 other.
+   * - TCP
+     - Needs a data offset of at least 5 (else parse error). Header of 4 x data offset bytes.
+   * - UDP
+     - Header of 8 bytes.
+   * - L4 other
+     - Present when its first byte is within length.
+   * - Payload
+     - Starts after the TCP or UDP header. Present when its first byte is within length,
+       which also keeps its offset below 128. L4 other has no payload anchor.
+
+All L3 and L4 offsets are 2 mod 4. L3 can start at 14, 18, 22, 26, 30 or 34, and L4 at one of
+the 16 positions 34 to 94. The ranks below exploit this to evaluate each layer at every
+candidate at once.
+
+Packet type and anchors
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The packet type is 8 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 1:0
+     - VLAN tags present (0 to 2)
+   * - 3:2
+     - MPLS labels present (0 to 3)
+   * - 5:4
+     - L3 type: 0 none (absent), 1 IPv4, 2 IPv6, 3 other
+   * - 7:6
+     - L4 type: 0 none (absent), 1 TCP, 2 UDP, 3 other
+
+Type code none always means absent, and code other always means present but not recognized.
+On a parse error in the MPLS stack the label count is 3 and L3 is none.
+
+An anchor is a byte offset that an extractor can count from. Each has a presence bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - anchor
+     - offset
+     - present when
+   * - 0
+     - 0, the window start
+     - always
+   * - 1
+     - outer VLAN tag (its TPID, 12)
+     - at least one tag is present
+   * - 2
+     - inner VLAN tag (16)
+     - two tags are present
+   * - 3
+     - innermost EtherType (12, 16 or 20)
+     - Ethernet is present and no tag was truncated
+   * - 4
+     - first MPLS label
+     - at least one label is present
+   * - 5
+     - L3
+     - L3 type is not none
+   * - 6
+     - L4
+     - L4 type is not none
+   * - 7
+     - L4 payload
+     - L4 is TCP or UDP and the payload's first byte is within length
+
+The presence table gives every case. For ICMP over IPv4 at 14 with IHL 5, L4 is other, anchor
+6 is present at 34, and an extractor anchored there reads the ICMP type and code. An ARP frame
+has L3 other, anchor 5 at 14, and no L4.
+
+Fixed fields
+~~~~~~~~~~~~
+
+Fixed fields are 16-bit sources for the key, read from the window at the parsed offsets. A
+field of an absent layer is zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - source
+   * - 0
+     - zero
+   * - 1 to 8
+     - extractor 0 to 7 (zero for an extractor at or above ``N_EXT``)
+   * - 9
+     - ``{hdr_port, packet type}``
+   * - 10
+     - innermost EtherType (zero when anchor 3 is absent)
+   * - 11
+     - outer VLAN TCI (zero without a tag)
+   * - 12
+     - inner VLAN TCI (zero without a second tag)
+   * - 13
+     - IPv4 ``{protocol, TOS}`` (bytes L3 + 9 and L3 + 1), or IPv6 ``{next header, traffic
+       class}``; zero for L3 other or none
+   * - 14
+     - L4 source port (field at L4), TCP or UDP only, else zero
+   * - 15
+     - L4 destination port (field at L4 + 2), TCP or UDP only, else zero
+   * - 16 to 23
+     - L3 source address, 16-bit words 0 to 7. IPv6: the field at L3 + 8 + 2w. IPv4: words 6
+       and 7 are the fields at L3 + 12 and L3 + 14, words 0 to 5 are zero
+   * - 24 to 31
+     - L3 destination address words 0 to 7. IPv6: L3 + 24 + 2w. IPv4: words 6 and 7 at
+       L3 + 16 and L3 + 18
+
+IPv6 traffic class is bits 3:0 of byte L3 and bits 7:4 of byte L3 + 1, in that order. Fields
+of L3 other are zero.
+
+Status
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - meaning
+   * - 7:0
+     - field taken, one bit per extractor (bits at and above ``N_EXT`` are zero)
+   * - 8
+     - truncated
+   * - 9
+     - parity error in any SRAM word read for this header
+   * - 10
+     - IPv4 options (IHL > 5)
+   * - 11
+     - IPv4 fragment (MF set or nonzero offset)
+   * - 12
+     - parse error
+   * - 15:13
+     - zero
+
+Profiles
+--------
+
+Rules
+~~~~~
+
+Sixteen ternary rules select the profile. Each rule compares a 20-bit match key under a
+20-bit care mask. The match key is ``{packet type, hdr_port, truncated, IPv4 options,
+fragment, parse error}``, packet type in bits 19:12 and parse error in bit 0. Rule *r*
+matches when it is enabled and ``((key ^ value) & care) == 0``. The lowest matching index
+wins. With no match the profile is 0.
+
+A rule gives a base profile and a 6-bit insert mask. Each set mask bit takes that bit of the
+profile from the type digest instead of the base:
+
+.. code-block:: text
+
+   digest  = {L4 type[1:0], L3 type[1:0], VLAN tags > 0, MPLS labels > 0}
+   profile = (base & ~insert) | (digest & insert)
+
+One rule per source port with insert mask 0x3F spreads that port's traffic over up to 64
+profiles, so 16 rules can reach all 64.
+
+A rule spans two register words. The first word is staged, and the whole rule changes in one
+``clk_core`` cycle when the second word is written. A header takes the rule set as it stood in
+the cycle that the header spent in rank 5, so no header ever sees half of a rule. The staged
+word is tagged with its rule number. A second word written to a rule whose number does not
+match the tag, or with nothing staged, keeps that rule's present first word. The tag is
+cleared by the commit and by a core reset.
+
+Extractors
+~~~~~~~~~~
+
+Extractor *e* holds one 28-bit template word per profile in its own 64 x 28 SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 27
+     - parity (even over bits 27:0)
+   * - 26
+     - enable
+   * - 25:23
+     - anchor (0 to 7)
+   * - 22:16
+     - byte offset from the anchor (0 to 127)
+   * - 15:0
+     - mask
+
+The field's byte index is the anchor's offset plus the byte offset. The field is taken when
+the word passes parity, the extractor is enabled, the anchor is present and both bytes lie
+within length (``index + 1 <= hdr_len``). A taken field is the 16-bit field at the index ANDed
+with the mask, and sets its status bit. Otherwise the field is zero and its status bit is
+clear. Note that a disabled extractor gives zero, not an older packet's field.
+
+Key layout
+~~~~~~~~~~
+
+The key has 24 slots of 16 bits, slot 0 in bits 383:368 and slot *s* in
+``key_data[383-16s -: 16]``. Layout table *t* (0 to 5) is a 64 x 21 SRAM that holds the
+source codes of slots 4t to 4t + 3 for each profile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 20
+     - parity (even over bits 20:0)
+   * - 19:0
+     - source code of slot 4t + j in bits 5j + 4 to 5j
+
+A layout word that fails parity gives zero in its four slots and sets the parity status bit.
+
+Parity
+~~~~~~
+
+Parity is even. It is generated on every register write, inverted while the parity-inject
+control bit is set, and checked on every SRAM read for a valid header. A failed check sets
+status bit 9 of that key and the sticky parity error bit of the status register. An
+extractor word that fails parity gives no field.
+
+Pipeline
+--------
+
+The pipeline has 12 register ranks. A header on the west pins in cycle *t* is sampled by rank
+0 at the end of *t*, and its key is on the east pins in cycle *t* + 12, with ``key_valid``
+high. Exactly one key leaves for every accepted header, in order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rank
+     - work
+   * - 0
+     - port registers for ``hdr_*`` at the west edge
+   * - 1
+     - compares at every candidate: TPIDs, MPLS types and bottom-of-stack bits, version
+       nibbles, IHL, protocol and next header, fragment fields, TCP data offsets
+   * - 2
+     - VLAN and MPLS depth, L3 offset and type, IHL and protocol of the chosen L3
+   * - 3
+     - L4 offset and type, length checks against ``hdr_len``
+   * - 4
+     - L4 fields, payload offset, packet type, anchors, status flags
+   * - 5
+     - profile rules; the profile is registered once per SRAM cluster
+   * - 6
+     - address cycle of all SRAMs, with one profile
+   * - 7
+     - SRAM data, parity check, byte index of each field, fixed fields from the window
+   * - 8
+     - extractor byte select, first level (128 bytes to 8 candidates)
+   * - 9
+     - extractor byte select, second level, and mask
+   * - 10
+     - merge, first level (each slot selects among 32 sources)
+   * - 11
+     - merge, second level, into the key output registers at the east edge
+
+The window travels through ranks 0 to 7 and is the largest register cost, about 8,200 flops.
+One further rank would still meet the bound of 13 cycles, and is the only reserve.
+
+Clock gating follows the data: each rank's data registers take a gated clock enabled by the
+previous rank's valid bit. Extractor registers are gated by valid alone, and the enable
+travels as data. Rule registers are gated by their write. Every gate enable also includes the
+synchronous reset, and the valid bits run on the free clock, so a reset always reaches them.
+The SRAM clocks are never gated. An SRAM is enabled in a cycle when rank 6 holds a valid header
+or a register access is performed on it.
+
+When no key leaves, ``key_valid`` is low and the other key outputs hold the previous key. Their
+value after a core reset, before the first key, is not specified.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_reg_n`` are asynchronous, active low, and independent. Each is
+synchronized by two flops in its own domain and used synchronously, so the internal reset
+starts and ends two rising edges of its clock after the pin changes.
+
+A core reset clears every valid bit, the rules (every header then gets profile 0), the staged
+rule word, the status register and the control register. SRAMs keep their contents. Headers
+are ignored while the internal core reset is active. The first header accepted after release
+is the one sampled at the third rising edge of ``clk_core`` at which ``rst_core_n`` is high.
+Headers already in the pipeline when the internal reset starts give no key.
+
+A register reset clears the register port's request and acknowledge and the synchronizer that
+carries the core's completion into ``clk_reg``. The core pipeline is not affected by it.
+
+The outcome of an access across either reset is given in the interface specification.
+
+Before the first access after power-up, both resets must be held for at least four cycles of
+both clocks together, so that the crossing state settles.
+
+Floorplan
+---------
+
+Data flows west to east, and configuration enters from the south. The header pins sit on the
+west edge in byte order, the key pins on the east edge, the register port and clocks on the
+south edge and scan on the north edge. The 1,040 west pins do not fit one layer: 520 stand on
+M4 at a 0.096 um pitch and 520 on M6 at 0.128 um (two tracks each), with the M6 pins between
+the M6 straps.
+
+Ranks 0 to 5 sit in the west third, beside the bytes they read. The window pipeline and the
+extractor selects fill the middle third, and the merge and key registers the east third. The
+register interface and access control sit at the south centre. The SRAMs stand in clusters
+along the north and south edges of the middle and east thirds, flush with the core edge, pins
+facing the logic that feeds them, near feeding VDD bumps and away from the sense bump.
+
+The core is a rectangle 1.2 times as wide as it is high, at 46% utilization, fixed at RTL
+freeze from the measured area. A 20 x 20 um keep-out for the chip's voltage and thermal
+monitor is centred at 35% of the width and 60% of the height. It holds no cells and no
+shapes below M5.
+
+Signals route on M1 to M7. M8 and M9 carry only power.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - drives
+   * - ``clk_core``
+     - 833 ps
+     - the pipeline, the SRAMs, the core side of the register port
+   * - ``clk_reg``
+     - 5 ns
+     - the register port, asynchronous to ``clk_core``
+
+Timing is closed at SS, 0.63 V, 100 C for setup and at FF for hold, with 25 ps of setup and
+8 ps of hold uncertainty and 5% on-chip variation. The SRAMs have a typical view only and take
+a 10% derate, so their paths are estimates. Flops and clock buffers are LVT. SLVT cells are at
+most 25% of all cells.
+
+Every crossing goes through a two-flop synchronizer (``prs_sync``) or is held data qualified
+by one. Each is bounded by a maximum delay of one ``clk_core`` period.
+
+Power grid
+----------
+
+Supply enters only at the package bumps: a 40 um checkerboard of VDD and VSS, with VDD at
+(20 + 40i, 20 + 40j) um where i + j is even and VSS where it is odd. The VDD bump nearest the
+keep-out's centre is the monitor's sense line and feeds nothing. Each other bump feeds the M9
+straps of its net under a 16 um landing pad.
+
+M1 and M2 follow the rows. M5, M6 and M7 straps spread the current, and M8 and M9 carry wide
+interleaved VDD and VSS straps, near-solid. The dead sense bump leaves the centre-west further
+from its nearest VDD feeds than a plain lattice does, so M7 straps are doubled around it.
+
+The peak load is back-to-back minimum frames with random headers and all extractors on, so
+every SRAM reads each cycle. The SRAMs have no characterized power and count 2 mW each at
+that rate. Static drop is linear in current, so the limit of 21 mV (3% of 0.7 V) at 1.25 times
+peak power is 16.8 mV (2.4%) at the workload's power. It is budgeted as 6 mV on M8 and M9,
+5 mV on M5 to M7 and 5.5 mV in vias and rails.
+
+Scan
+----
+
+Every flop is a scan flop without an asynchronous reset. The chains stay inside one clock and
+are ordered by placement. No chain holds more than 400 flops, and no chain ends on the first
+stage of a synchronizer. ``scan_en`` drives the test enable of every clock gate, so shift
+clocks every flop. The scan ports stand in the RTL with ``scan_out`` tied low, and the chains
+are stitched after placement. In the ``shift`` mode both clocks run at 10 ns with ``scan_en``
+held high.
