@@ -1,0 +1,70 @@
+TOP := eumeces_prs
+BUILD := build/$(TOP)
+FLOW_HOME ?= /opt/orfs/flow
+KIT := $(FLOW_HOME)/platforms/asap7
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+MACROS := fakeram7_64x28 fakeram7_64x21
+MACRO_LIBS := $(MACROS:%=$(BUILD)/lib/%.lib)
+
+SIGNOFF := signoff run signoff/$(TOP).toml
+
+# the layout stage whose netlist and DEF the CI checks
+PLACED_STAGE ?= place_opt
+
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+.PHONY: all synth eqcheck bench early ci signoff FORCE
+FORCE:
+
+# stage stamps
+# a stamp holds the hash of its stage's inputs and is rewritten only when that
+# hash changes, so a stage reruns for new content and never for a new date
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); $(2); } 2>&1 | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+include tools/tools.mk
+ifneq ($(wildcard flow/flow.mk),)
+include flow/flow.mk
+endif
+
+# macro views
+# run-time copies of the sram views without power, so that the estimate of
+# 2 mW a macro is counted once
+$(BUILD)/lib/%.lib: $(KIT)/lib/NLDM/%.lib scripts/liberty_without_power.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/liberty_without_power.tcl $< $@
+
+# targets
+all: synth
+
+synth: $(SYNTH_DIR)/netlist.v
+
+eqcheck: $(EQUIV_DIR)/pass
+
+bench:
+	$(SIGNOFF) --only lock,design,bench
+
+early: $(PLACED_DEF) $(MACRO_LIBS)
+	$(SIGNOFF) --early $(PLACED_DEF)
+
+# ci
+# steps run in order and stop at the first failure, since later ones read
+# what earlier ones build
+CI_STEPS ?= bench $(PLACED_STAGE) placed-checks eqcheck early $(FLOORPLAN_CHECK)
+
+ci:
+	@passed=0; failed=0; left="$(CI_STEPS)"; \
+	for step in $(CI_STEPS); do \
+	  left=$${left#$$step}; left=$${left# }; \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=1; echo "ci: $$step failed"; [ -n "$$left" ] && echo "ci: not run: $$left"; break; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
