@@ -29,6 +29,12 @@ absent too, and the header is flagged *truncated*. A layer whose header breaks o
 rules below is absent, every later layer is absent, and the header is flagged *parse error*.
 Absent layers have type code none, and their anchors and fixed fields read zero.
 
+A layer's rules are checked on the bytes that hold them. When those bytes are within length
+and break a rule, the result is a parse error, even if the rest of the header is cut. A layer
+of type other is present when its first byte is within length, and truncated otherwise. A
+TCP or UDP header that ends exactly at ``hdr_len`` leaves the payload absent without being
+truncated. The IPv4 options and fragment flags come only from an IPv4 header that is present.
+
 16-bit fields are big-endian: the field at byte *b* is ``{byte[b], byte[b+1]}``.
 
 Layers
@@ -240,8 +246,8 @@ A rule spans two register words. The first word is staged, and the whole rule ch
 ``clk_core`` cycle when the second word is written. A header takes the rule set as it stood in
 the cycle that the header spent in rank 5, so no header ever sees half of a rule. The staged
 word is tagged with its rule number. A second word written to a rule whose number does not
-match the tag, or with nothing staged, keeps that rule's present first word. The tag is
-cleared by the commit and by a core reset.
+match the tag, or with nothing staged, keeps that rule's present first word. Every write of a second word commits its rule and clears the tag, and a core reset clears
+it too.
 
 Extractors
 ~~~~~~~~~~
@@ -266,7 +272,8 @@ Extractor *e* holds one 28-bit template word per profile in its own 64 x 28 SRAM
 
 The field's byte index is the anchor's offset plus the byte offset. The field is taken when
 the word passes parity, the extractor is enabled, the anchor is present and both bytes lie
-within length (``index + 1 <= hdr_len``). A taken field is the 16-bit field at the index ANDed
+within length (``index + 1 <= hdr_len``). The index is the full sum (up to 221) and never
+wraps. A field with a zero mask is still taken. A taken field is the 16-bit field at the index ANDed
 with the mask, and sets its status bit. Otherwise the field is zero and its status bit is
 clear. Note that a disabled extractor gives zero, not an older packet's field.
 
@@ -293,7 +300,8 @@ Parity
 ~~~~~~
 
 Parity is even. It is generated on every register write, inverted while the parity-inject
-control bit is set, and checked on every SRAM read for a valid header. A failed check sets
+control bit is set, and checked on every SRAM read for a valid header: all ``N_EXT`` template words and all six
+layout words, whether or not the extractor is enabled or a slot selects it. A failed check sets
 status bit 9 of that key and the sticky parity error bit of the status register. An
 extractor word that fails parity gives no field.
 
