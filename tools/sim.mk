@@ -1,0 +1,56 @@
+# own simulations
+CHECKS_DIR := build/checks
+CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
+SRAM_MODELS := $(wildcard model/sram/*.sv)
+CHECK_TIMEOUT ?= 600
+
+# registers start unknown, and the kit's cell models run without their timing
+SIM_CHECK = timeout $(CHECK_TIMEOUT) $(SIM) sim --threads $(THREADS) --build-threads $(THREADS) \
+  --timescale 1ns/1ps -nospecify $(CELL_MODELS) $(SRAM_MODELS)
+
+# a run passes only when the simulator exits with 0 and the bench has printed
+# a clean summary, so a bench that stops early or times out fails
+define run_check
+@mkdir -p $(CHECKS_DIR)
+@$(SIM_CHECK) $(2) > $(1) 2>&1; status=$$?; tail -3 $(1); \
+  if [ $$status -ne 0 ]; then echo "failed with exit $$status, see $(1)"; exit 1; fi; \
+  grep -q "$(3)" $(1) || { echo "failed: no clean summary in $(1)"; exit 1; }
+endef
+
+$(CELL_MODELS): checks/cell_models.py
+	python3 checks/cell_models.py $(KIT)/verilog/stdcell $@
+
+# reset check
+RESET_NETLIST ?= $(SYNTH_DIR)/netlist.v
+RESET_PLUSARGS ?=
+
+.PHONY: reset-check reset-check-rtl reset-check-netlist
+reset-check: reset-check-rtl reset-check-netlist
+
+reset-check-rtl: $(CELL_MODELS)
+	$(call run_check,$(CHECKS_DIR)/reset_rtl.log,$(RTL) checks/reset_x_tb.sv --top reset_x_tb $(RESET_PLUSARGS),^reset check: 0 errors)
+
+reset-check-netlist: $(CELL_MODELS) $(RESET_NETLIST)
+	$(call run_check,$(CHECKS_DIR)/reset_netlist.log,$(RESET_NETLIST) checks/reset_x_tb.sv --top reset_x_tb $(RESET_PLUSARGS),^reset check: 0 errors)
+
+# scan shift
+# the trace writes the chain lengths and polarities for the bench even when it
+# finds faults, so that the shift simulation shows them too
+SCAN_NETLIST ?= $(BUILD)/scan/scan.v
+SCAN_CHAINS ?= $(BUILD)/scan/chains.txt
+SCAN_DIR := $(CHECKS_DIR)/scan
+SCAN_PACKAGE := $(SCAN_DIR)/scan_chains_pkg.sv
+
+.PHONY: scan-check
+scan-check: $(CELL_MODELS) $(SCAN_NETLIST) $(SCAN_CHAINS)
+	@mkdir -p $(SCAN_DIR)
+	@rm -f $(SCAN_PACKAGE)
+	@python3 checks/scan_chains.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_PACKAGE) > $(SCAN_DIR)/trace.log 2>&1; \
+	  traced=$$?; grep -v " traced " $(SCAN_DIR)/trace.log; \
+	  shifted=1; \
+	  if [ -f $(SCAN_PACKAGE) ]; then \
+	    $(SIM_CHECK) $(SCAN_NETLIST) $(SCAN_PACKAGE) checks/scan_shift_tb.sv --top scan_shift_tb \
+	      > $(SCAN_DIR)/shift.log 2>&1; shifted=$$?; tail -3 $(SCAN_DIR)/shift.log; \
+	    grep -q "^scan shift: 0 chains failed" $(SCAN_DIR)/shift.log || shifted=1; \
+	  fi; \
+	  test $$traced -eq 0 -a $$shifted -eq 0
