@@ -32,6 +32,7 @@ include tools/tools.mk
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 endif
+-include tools/sim.mk
 
 # macro views
 # run-time copies of the sram views without power, so that the estimate of
