@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, in passes that worked
+concrete cases through it: ordinary traffic and register use, limits, errors and mode changes,
+and the budgets. A second review of the plan, by reading only, added cases R1 to R4. Every
+fault below changed the plan, and each names the bench run (``+test=NAME`` of the top-level
+testbench) or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Eight ports with four stacks each need 32 profiles, but 16 rules that each return one
+       profile reach at most 17 of the 64.
+     - high
+     - Each rule has a 6-bit insert mask that takes profile bits from the type digest.
+     - ``profiles``: a configuration of at most 16 rules reaches all 64 profiles, checked
+       against the model
+   * - 2
+     - Writing a rule's value word first leaves a half-written rule that captures traffic
+       until the second word lands.
+     - medium
+     - The first word is staged, and the rule changes whole when the second is written.
+     - ``contention``: rule rewrite under full traffic, no header sees a mixed rule
+   * - 3
+     - A field register gated by the extractor enable shows an older packet's field when a
+       later profile disables the extractor but still selects it.
+     - medium
+     - The enable travels as data, a disabled extractor gives zero, and field registers are
+       gated by valid only.
+     - ``enable``: profiles that enable and disable one extractor, back to back
+   * - 4
+     - With the SRAM rank gated by valid, a register access in an idle cycle gets no clock
+       edge, so the write is lost but acknowledged.
+     - medium
+     - SRAM clocks are never gated, and an SRAM is enabled for a valid header or an access.
+     - ``registers``: write and read back every SRAM word between headers
+   * - 5
+     - 1,040 west pins at 0.12 um need 124.8 um against a 123.8 um edge, on no track grid.
+     - high
+     - 520 pins on M4 at 0.096 um and 520 on M6 at 0.128 um, M6 pins between the straps.
+     - floorplan check in CI: pin sides, layers and pitches
+   * - 6
+     - The dead sense bump leaves the centre-west 57 um from the nearest VDD feeds, about
+       29 mV at 1.25 times peak power against 21 mV, and the split of the budget exceeded
+       16.8 mV.
+     - high
+     - Near-solid M8 and M9, M7 straps doubled around the dead bump, a budget of 16.5 mV,
+       and the flow's own grid analysis at placement with the real bump table.
+     - IR estimate at placement; sign-off ``ir`` with the bump sources
+   * - 7
+     - The kit's SRAM Liberty carries 3.2 mW a macro of clock power, so the required 2 mW
+       estimate would be added to it.
+     - medium
+     - The flow and sign-off read run-time copies of the SRAM Liberty without power tables.
+     - sign-off ``power``: macro power equals 2 mW times the macro count
+   * - 8
+     - Ranks 0 to 12 are 13 registers, so the latency was 13 with no reserve.
+     - medium
+     - The second merge level is the key output register: 12 ranks, latency 12.
+     - ``workload``: every key at exactly 12 cycles, figure ``latency_cycles``
+   * - 9
+     - Fixed fields, both merge levels and hold buffers raise the estimate to about 53,000
+       instances and 48% utilization at the first outline.
+     - medium
+     - Estimate recounted, ``N_EXT`` set at trial synthesis and the outline at RTL freeze.
+     - first synthesis and placement, counts by unit in the run records
+   * - 10
+     - A core reset after a served write clears done, so the write is performed again and
+       a second acknowledge is taken for the next request.
+     - high
+     - Done and the core's request synchronizer are kept through a core reset, no access
+       runs during it, and done falls only when the synchronized request is low. A
+       register reset also clears done's synchronizer.
+     - ``core_reset`` and ``reg_reset``: each reset alone in mid-traffic with an access in
+       flight, and an access in the first cycle after each reset ends
+   * - 11
+     - Rule registers gated by their write never see a synchronous reset, and a valid bit
+       behind its own gate can never fall.
+     - high
+     - Every gate enable includes the reset, and valid bits run on the free clock.
+     - ``core_reset``: every header gets profile 0 after a reset; four-state reset check
+   * - 12
+     - Under a header every cycle, a status read waits for an idle cycle that never comes.
+     - medium
+     - Rules, status and unmapped addresses are served at once. Only SRAM accesses wait.
+     - ``contention``: status and rule accesses complete under unbroken traffic
+   * - 13
+     - IHL 4 puts L4 outside its candidates, and three labels without bottom of stack are
+       parsed as IPv4, with no parse error.
+     - medium
+     - Candidates are qualified in rank 1, and a failed layer and all after it are absent
+       with parse error set.
+     - ``stacks``: malformed stacks against the model
+   * - R1
+     - A layer beyond ``hdr_len`` (IPv4 with IHL 15 in a 64-byte frame, L4 at 74) can be read
+       as present, with leftover bytes in its fields.
+     - medium
+     - A layer is present only when its whole header is within length, otherwise it and all
+       later layers are absent and the header is truncated.
+     - ``length`` and ``stacks``: every truncation point, ``hdr_len`` 0 to 127
+   * - R2
+     - Writing only a rule's second word installs the match fields that another rule left in
+       the staging register.
+     - medium
+     - The staged word is tagged with its rule number. A second word without a matching
+       staged word keeps the rule's present first word.
+     - ``registers`` and ``contention``: second word written alone
+   * - R3
+     - A register reset while a write waits for its acknowledge lets the held request be
+       taken again, so a write said to be done at most once is repeated.
+     - medium
+     - The requester must hold ``reg_req`` low during a register reset and is reset with the
+       port. A request high at release is a new access, so a write may repeat, as the
+       interface specification states.
+     - ``reg_reset``
+   * - R4
+     - Type other meant both an absent layer and a present, unrecognized one, so ICMP and
+       ARP anchors were open.
+     - medium
+     - Type none is absent and type other is present. A table gives presence for each
+       anchor.
+     - ``stacks``: ICMP and ARP cases against the model
