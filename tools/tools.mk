@@ -1,16 +1,23 @@
 THREADS ?= 4
 
 SYNTH := gatesyn
-PNR := laypnr -threads $(THREADS) -no_init -no_splash -exit
+PNR_FLAGS := -threads $(THREADS) -no_init -no_splash
+PNR := laypnr $(PNR_FLAGS) -exit
 SIM := poppy
 EQUIV := eqcheck
 
-# a checked run ends with 0 only if its checks pass, and stops at any name
-# that matches nothing or any value that is guessed
+# a recorded run ends with 0 only if its checks pass, and under no-guess it
+# also stops at a name that matches nothing
 SYNTH_CHECKED = $(SYNTH) --run-record $(basename $@).run.json
-PNR_CHECKED = laypnr --run-record $(basename $@).run.json --no-guess -threads $(THREADS) -no_init -no_splash -exit
+PNR_CHECKED = laypnr --run-record $(basename $@).run.json --no-guess $(PNR_FLAGS) -exit
 
 TOOL_VERSIONS = $(SYNTH) --version; $(PNR) -version; $(SIM) --version; $(EQUIV) --version
+
+# every flavour of the slow corner, for checks of netlists that repair has sized
+SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) $(MACRO_LIBS)
+
+PLACED_DB := $(BUILD)/$(PLACED_STAGE)/$(PLACED_STAGE).odb
+PLACED_DEF := $(BUILD)/$(PLACED_STAGE)/$(PLACED_STAGE).def
 
 # synthesis
 # logic Vt by measurement at the first full synthesis: flops stay LVT
@@ -29,10 +36,25 @@ $(SYNTH_DIR)/netlist.v: $(SYNTH_DIR)/inputs.sha
 	@if grep "SDC-002" $(@D)/synth.log; then echo "synthesis: a constraint failed or matched nothing"; exit 1; fi
 	grep -h "FLOW-040\|PROOF-001" $(@D)/synth.log
 
+# placed design
+# the run record fails on a constraint that matches nothing, an unconstrained
+# endpoint, an unclocked register, an unconnected supply or a misplaced macro
+PLACED_CHECKS_DIR := $(BUILD)/placed_checks
+
+.PHONY: placed-checks
+placed-checks: $(PLACED_CHECKS_DIR)/func.pass $(PLACED_CHECKS_DIR)/shift.pass
+
+$(PLACED_CHECKS_DIR)/%.pass: $(PLACED_DB) $(MACRO_LIBS) FORCE
+	@mkdir -p $(@D)
+	CHECK_LIBS="$(SLOW_LIBS)" CHECK_DB=$(PLACED_DB) CHECK_SDC=constraints/$*.sdc CHECK_MODE=$* \
+	  $(PNR_CHECKED) tools/placed_checks.tcl > $(@D)/$*.log 2>&1; status=$$?; \
+	  grep -h "^Check\|^macro:\|ERROR\|The run ends" $(@D)/$*.log; exit $$status
+	touch $@
+
 # equivalence
+# the last netlist of the CI flow, after scan stitching and placement repair
 EQUIV_DIR := $(BUILD)/eqcheck
-EQUIV_NETLIST ?= $(SYNTH_DIR)/netlist.v
-EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) $(MACRO_LIBS)
+EQUIV_NETLIST ?= $(BUILD)/$(PLACED_STAGE)/$(PLACED_STAGE).v
 EQUIV_WALL ?= 1800
 
 $(EQUIV_DIR)/inputs.sha: tools/eqcheck_job.tcl $(RTL) $(EQUIV_NETLIST) $(SYNTH_DIR)/netlist.v $(MACRO_LIBS) FORCE
@@ -40,12 +62,12 @@ $(EQUIV_DIR)/inputs.sha: tools/eqcheck_job.tcl $(RTL) $(EQUIV_NETLIST) $(SYNTH_D
 
 $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha
 	rm -f $@
-	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
 	  --findings $(@D)/reference.findings -o $(@D)/reference.v $(RTL) > $(@D)/reference.log 2>&1 \
 	  || { tail -20 $(@D)/reference.log; exit 1; }
 	tclsh tools/eqcheck_job.tcl top $(TOP) base $(BUILD) netlist $(EQUIV_NETLIST) \
 	  copy $(@D)/netlist.v job $(@D)/job.yaml reference $(@D)/reference.v \
-	  libraries "$(EQUIV_LIBS)" hints $(SYNTH_DIR)/stages clocks "clk_core clk_reg" \
+	  libraries "$(SLOW_LIBS)" hints $(SYNTH_DIR)/stages clocks "clk_core clk_reg" \
 	  removed scan_out held "scan_en 0" wall $(EQUIV_WALL) threads $(THREADS)
 	cd $(realpath $(BUILD)) && $(EQUIV) --config eqcheck/job.yaml > eqcheck/eqcheck.out 2>&1; \
 	  status=$$?; tail -5 eqcheck/eqcheck.out; exit $$status
