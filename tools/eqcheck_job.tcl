@@ -51,6 +51,19 @@ set reference [dict get $options reference]
 set job [dict get $options job]
 set held [lmap {name value} [dict get $options held] {string cat "$name: $value"}]
 
+# where the reference leaves a value open, any value of the netlist passes there
+set open_values {}
+set findings [open [dict get $options findings] r]
+while {[gets $findings line] >= 0} {
+    if {[regexp {^(x|undriven|full_case|parallel_case)\s+(.*)$} $line -> kind place]} {
+        lappend open_values $place
+    }
+}
+close $findings
+if {[llength $open_values]} {
+    puts "reference: [llength $open_values] open values, such as [lindex $open_values 0], so golden_x is dont_care"
+}
+
 set file [open $job w]
 puts $file "input_paths:"
 puts $file "  - [quoted [list $reference $reference.boxes]]"
@@ -59,7 +72,7 @@ puts $file "verilog_design1_top: '$top'"
 puts $file "verilog_design2_top: '$top'"
 puts $file "liberty_files: [quoted [dict get $options libraries]]"
 puts $file "mode: replace"
-puts $file "golden_x: free"
+puts $file "golden_x: [expr {[llength $open_values] ? "dont_care" : "free"}]"
 puts $file "coarse_cells: true"
 puts $file "clock: [quoted [dict get $options clocks]]"
 # two asynchronous clocks: glitches and crossings are left to the crossing check

@@ -36,6 +36,16 @@ $(SYNTH_DIR)/netlist.v: $(SYNTH_DIR)/inputs.sha
 	@if grep "SDC-002" $(@D)/synth.log; then echo "synthesis: a constraint failed or matched nothing"; exit 1; fi
 	grep -h "FLOW-040\|PROOF-001" $(@D)/synth.log
 
+# cells by unit, from a run that keeps the modules apart
+UNITS_DIR := $(BUILD)/synth_units
+
+$(UNITS_DIR)/cells_by_unit.txt: $(SYNTH_DIR)/inputs.sha
+	@mkdir -p $(@D)
+	$(SYNTH) tools/synth.tcl top $(TOP) out $(@D) kit $(KIT)/lib/NLDM units 1 period 833 \
+	  logic_vt "$(SYNTH_LOGIC_VT)" macro_libs "$(MACRO_LIBS)" rtl "$(RTL)" \
+	  threads $(THREADS) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
+	cat $@
+
 # placed design
 # the run record fails on a constraint that matches nothing, an unconstrained
 # endpoint, an unclocked register, an unconnected supply or a misplaced macro
@@ -66,7 +76,7 @@ $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha
 	  --findings $(@D)/reference.findings -o $(@D)/reference.v $(RTL) > $(@D)/reference.log 2>&1 \
 	  || { tail -20 $(@D)/reference.log; exit 1; }
 	tclsh tools/eqcheck_job.tcl top $(TOP) base $(BUILD) netlist $(EQUIV_NETLIST) \
-	  copy $(@D)/netlist.v job $(@D)/job.yaml reference $(@D)/reference.v \
+	  copy $(@D)/netlist.v job $(@D)/job.yaml reference $(@D)/reference.v findings $(@D)/reference.findings \
 	  libraries "$(SLOW_LIBS)" hints $(SYNTH_DIR)/stages clocks "clk_core clk_reg" \
 	  removed scan_out held "scan_en 0" wall $(EQUIV_WALL) threads $(THREADS)
 	cd $(realpath $(BUILD)) && $(EQUIV) --config eqcheck/job.yaml > eqcheck/eqcheck.out 2>&1; \
