@@ -1,5 +1,5 @@
 TOP := eumeces_prs
-BUILD := build/$(TOP)
+BUILD ?= build/$(TOP)
 FLOW_HOME ?= /opt/orfs/flow
 KIT := $(FLOW_HOME)/platforms/asap7
 
@@ -16,7 +16,7 @@ PLACED_STAGE ?= place_opt
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all synth eqcheck bench early ci signoff FORCE
+.PHONY: all synth synth-units eqcheck bench early ci signoff FORCE
 FORCE:
 
 # stage stamps
@@ -45,6 +45,8 @@ $(BUILD)/lib/%.lib: $(KIT)/lib/NLDM/%.lib scripts/liberty_without_power.tcl
 all: synth
 
 synth: $(SYNTH_DIR)/netlist.v
+
+synth-units: $(UNITS_DIR)/cells_by_unit.txt
 
 eqcheck: $(EQUIV_DIR)/pass
 
