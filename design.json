@@ -20,7 +20,8 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=stacks", "+test=profiles", "+test=registers", "+test=contention",
+                 "+test=enable", "+test=core_reset", "+test=reg_reset", "+test=length", "+test=parity"]
   },
   "spec": "doc/spec.rst",
   "model": "model/prs_model_pkg.sv",
