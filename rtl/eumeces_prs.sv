@@ -31,6 +31,123 @@ module eumeces_prs #(
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
+  localparam int PROFILE_COPIES = 4;
+
+  logic                           core_reset;
+
+  logic                           rule_write;
+  logic [3:0]                     rule_index;
+  logic                           rule_word;
+  logic [31:0]                    rule_wdata;
+  logic [31:0]                    rule_rdata;
+
+  logic                           sram_request;
+  logic                           sram_write;
+  logic [11:0]                    sram_addr;
+  logic [31:0]                    sram_wdata;
+  logic                           parity_inject;
+  logic                           sram_done;
+  logic [31:0]                    sram_rdata;
+  logic                           parity_error;
+
+  logic                           rank5_valid;
+  logic [1023:0]                  rank5_window;
+  logic [6:0]                     rank5_len;
+  logic [7:0]                     rank5_port;
+  logic [7:0]                     rank5_type;
+  logic [3:0]                     rank5_flags;
+  logic [55:0]                    rank5_anchors;
+  logic [PROFILE_COPIES-1:0][5:0] rank5_profile;
+
+  // resets and register port
+  prs_control #(
+    .N_EXT (N_EXT)
+  ) u_control (
+    .clk_core      (clk_core),
+    .clk_reg       (clk_reg),
+    .rst_core_n    (rst_core_n),
+    .rst_reg_n     (rst_reg_n),
+    .scan_en       (scan_en),
+    .reg_req       (reg_req),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .core_reset    (core_reset),
+    .rule_write    (rule_write),
+    .rule_index    (rule_index),
+    .rule_word     (rule_word),
+    .rule_wdata    (rule_wdata),
+    .rule_rdata    (rule_rdata),
+    .sram_request  (sram_request),
+    .sram_write    (sram_write),
+    .sram_addr     (sram_addr),
+    .sram_wdata    (sram_wdata),
+    .parity_inject (parity_inject),
+    .sram_done     (sram_done),
+    .sram_rdata    (sram_rdata),
+    .parity_error  (parity_error)
+  );
+
+  // ranks 0 to 5
+  prs_front #(
+    .PROFILE_COPIES (PROFILE_COPIES)
+  ) u_front (
+    .clk           (clk_core),
+    .core_reset    (core_reset),
+    .scan_en       (scan_en),
+    .hdr_valid     (hdr_valid),
+    .hdr_data      (hdr_data),
+    .hdr_port      (hdr_port),
+    .hdr_len       (hdr_len),
+    .rule_write    (rule_write),
+    .rule_index    (rule_index),
+    .rule_word     (rule_word),
+    .rule_wdata    (rule_wdata),
+    .rule_rdata    (rule_rdata),
+    .rank5_valid   (rank5_valid),
+    .rank5_window  (rank5_window),
+    .rank5_len     (rank5_len),
+    .rank5_port    (rank5_port),
+    .rank5_type    (rank5_type),
+    .rank5_flags   (rank5_flags),
+    .rank5_anchors (rank5_anchors),
+    .rank5_profile (rank5_profile)
+  );
+
+  // ranks 6 to 11
+  prs_back #(
+    .N_EXT          (N_EXT),
+    .PROFILE_COPIES (PROFILE_COPIES)
+  ) u_back (
+    .clk           (clk_core),
+    .core_reset    (core_reset),
+    .scan_en       (scan_en),
+    .rank5_valid   (rank5_valid),
+    .rank5_window  (rank5_window),
+    .rank5_len     (rank5_len),
+    .rank5_port    (rank5_port),
+    .rank5_type    (rank5_type),
+    .rank5_flags   (rank5_flags),
+    .rank5_anchors (rank5_anchors),
+    .rank5_profile (rank5_profile),
+    .sram_request  (sram_request),
+    .sram_write    (sram_write),
+    .sram_addr     (sram_addr),
+    .sram_wdata    (sram_wdata),
+    .parity_inject (parity_inject),
+    .sram_done     (sram_done),
+    .sram_rdata    (sram_rdata),
+    .parity_error  (parity_error),
+    .key_valid     (key_valid),
+    .key_data      (key_data),
+    .key_profile   (key_profile),
+    .key_type      (key_type),
+    .key_status    (key_status),
+    .key_offsets   (key_offsets)
+  );
+
   // chains are stitched after placement
   assign scan_out = '0;
 
