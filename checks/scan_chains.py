@@ -40,7 +40,7 @@ def statements(text):
 
 
 def bit_name(tokens):
-    # a single bit: name or name[index]; anything else is a bus or constant
+    # one bit, as name or name[index], and None for a bus or a constant
     if not tokens or tokens[0][0] in "{0123456789'":
         return None
     name = tokens[0].lstrip("\\")
