@@ -9,7 +9,7 @@ SDC_SHIFT := constraints/shift.sdc
 MACROS := fakeram7_64x28 fakeram7_64x21
 MACRO_LIBS := $(MACROS:%=$(BUILD)/lib/%.lib)
 
-SIGNOFF := signoff run signoff/$(TOP).toml
+SIGNOFF = signoff run -j $(THREADS) signoff/$(TOP).toml
 
 # the layout stage whose netlist and DEF the CI checks
 PLACED_STAGE ?= place_opt
@@ -55,6 +55,10 @@ bench:
 
 early: $(PLACED_DEF) $(MACRO_LIBS)
 	$(SIGNOFF) --early $(PLACED_DEF)
+
+# the whole sign-off, from the routed layout of the default build folder
+signoff: $(SYNTH_DIR)/netlist.v $(BUILD)/final/final.def $(BUILD)/final/final.gds $(MACRO_LIBS)
+	$(SIGNOFF)
 
 # ci
 # steps run in order and stop at the first failure, since later ones read
