@@ -39,6 +39,7 @@ foreach macro $macros {
 foreach fault $faults {
     puts "macro: $fault"
 }
+puts "macros: [llength $macros] placed, [llength $faults] faults"
 
 if {![llength $macros]} {
     set macro_result {macros fail "no macro in the design"}
