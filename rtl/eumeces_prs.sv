@@ -27,7 +27,10 @@ module eumeces_prs #(
   output logic [31:0]            reg_rdata,
 
   input  logic                   scan_en,
+  // read only by the chains, which are stitched after placement
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [SCAN_CHAINS-1:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
