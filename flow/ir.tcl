@@ -76,3 +76,9 @@ close $report
 
 # the session's design, clock tree included, for the picture of the map
 write_def $stage_dir/ir.def
+
+dict for {net drop} $drops {
+  if {100.0 * $drop / $supply_voltage > $ir_limit_pct} {
+    error "ir: $net drops [format %.2f [expr {100.0 * $drop / $supply_voltage}]]%, over $ir_limit_pct%"
+  }
+}
