@@ -1,0 +1,65 @@
+LAYOUT_STAGES := floorplan grid place scan place_opt
+LAYOUT_ENV = BUILD_DIR=$(BUILD) MACRO_LIBS="$(MACRO_LIBS)" FLOW_HOME=$(FLOW_HOME)
+OPENROAD ?= openroad
+PLACED_DEF ?= $(BUILD)/place_opt/place_opt.def
+
+FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/bumps.tcl $(SYNTH_DIR)/netlist.v $(MACRO_LIBS)
+GRID_INPUTS := flow/pdn.tcl flow/bumps.tcl $(BUILD)/floorplan/floorplan.odb
+PLACE_INPUTS := flow/place.tcl $(BUILD)/grid/grid.odb
+SCAN_INPUTS := flow/scan_stitch.tcl $(BUILD)/place/place.odb
+PLACE_OPT_INPUTS := flow/place_opt.tcl flow/figures.tcl $(BUILD)/scan/scan.odb $(SDC_FUNC) $(MACRO_LIBS)
+IR_INPUTS := flow/ir.tcl flow/bumps.tcl $(BUILD)/place_opt/place_opt.odb $(SDC_FUNC) $(MACRO_LIBS)
+
+# layout stages
+# each stage reads the previous one's database and reruns only when the hash
+# of its inputs changes
+define layout_stage
+$(BUILD)/$(1)/inputs.sha: flow/settings.tcl $(2) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^),$$(PNR) -version)
+
+$(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sha
+	$$(LAYOUT_ENV) $$(PNR) flow/$(3).tcl > $$(@D)/$(1).log 2>&1 || { tail -30 $$(@D)/$(1).log; exit 1; }
+	@grep -h "^$(1):\|^figure:\|^scan:\|^grid:\|^floorplan:" $$(@D)/$(1).log | head -60 || true
+
+$(BUILD)/$(1)/$(1).def $(BUILD)/$(1)/$(1).v: $(BUILD)/$(1)/$(1).odb
+	@test -f $$@
+
+.PHONY: $(1)
+$(1): $(BUILD)/$(1)/$(1).odb
+endef
+
+$(eval $(call layout_stage,floorplan,$(FLOORPLAN_INPUTS),floorplan))
+$(eval $(call layout_stage,grid,$(GRID_INPUTS),pdn))
+$(eval $(call layout_stage,place,$(PLACE_INPUTS),place))
+$(eval $(call layout_stage,scan,$(SCAN_INPUTS),scan_stitch))
+$(eval $(call layout_stage,place_opt,$(PLACE_OPT_INPUTS),place_opt))
+
+$(BUILD)/scan/chains.txt: $(BUILD)/scan/scan.odb
+	@test -f $@
+
+$(BUILD)/grid/bumps.csv $(BUILD)/grid/power_sources.toml: $(BUILD)/grid/grid.odb
+	@test -f $@
+
+# IR estimate at placement
+# the drop at the estimated peak power, fed at the real bumps, and its map
+$(BUILD)/ir/inputs.sha: flow/settings.tcl $(IR_INPUTS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(PNR) -version)
+
+$(BUILD)/ir/ir.txt: $(BUILD)/ir/inputs.sha
+	$(LAYOUT_ENV) $(PNR) flow/ir.tcl > $(@D)/ir.log 2>&1 || { tail -30 $(@D)/ir.log; exit 1; }
+	@cat $@
+
+$(BUILD)/ir/ir_vdd.png: $(BUILD)/ir/ir.txt flow/images.tcl
+	$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -threads $(THREADS) \
+	  flow/images.tcl > $(@D)/images.log 2>&1 || { tail -30 $(@D)/images.log; exit 1; }
+
+.PHONY: ir ir-map
+ir: $(BUILD)/ir/ir.txt
+ir-map: $(BUILD)/ir/ir_vdd.png
+
+# floorplan and scan targets of the placed design
+FLOORPLAN_CHECK := floorplan-check
+
+.PHONY: floorplan-check
+floorplan-check: $(PLACED_DEF) $(BUILD)/scan/chains.txt
+	$(LAYOUT_ENV) tclsh checks/floorplan_check.tcl $(PLACED_DEF)
