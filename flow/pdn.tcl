@@ -21,9 +21,9 @@ dict for {layer strap} $grid_straps {
     -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 }
 
-# the dead sense bump leaves the centre-west further from its VDD feeds, so
-# M7 gets a second set of straps, halfway between the first, in the columns
-# around it
+# extra M7 straps halfway between the regular ones, in the columns around the
+# dead sense bump, which leaves the centre-west further from its VDD feeds,
+# and over the east third, whose north SRAMs lie furthest from a VDD bump
 set bumps [block_bumps $block]
 foreach bump $bumps {
   lassign $bump net x y use
@@ -34,15 +34,22 @@ foreach bump $bumps {
 }
 set core [$block getCoreArea]
 set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
 set strap [dict get $grid_straps M7]
 set pitch [dict get $strap pitch]
-set first [expr {int(ceil(($sense_x - $sense_reach - $core_lx - [dict get $strap offset]) / $pitch - 0.5))}]
-set extra_offset [expr {[dict get $strap offset] + ($first + 0.5) * $pitch}]
-set extra_count [expr {int(ceil(2.0 * $sense_reach / $pitch))}]
-add_pdn_stripe -grid core -layer M7 -width [dict get $strap width] -spacing [dict get $strap spacing] \
-  -pitch $pitch -offset $extra_offset -number_of_straps $extra_count
-puts [format "grid: sense bump at (%.0f, %.0f), %d extra M7 strap pairs from x %.3f" \
-  $sense_x $sense_y $extra_count [expr {$core_lx + $extra_offset}]]
+proc double_m7 {from to} {
+  global core_lx strap pitch
+  set first [expr {int(ceil(($from - $core_lx - [dict get $strap offset]) / $pitch - 0.5))}]
+  set offset [expr {[dict get $strap offset] + ($first + 0.5) * $pitch}]
+  set count [expr {int(floor(($to - $core_lx - $offset) / $pitch)) + 1}]
+  add_pdn_stripe -grid core -layer M7 -width [dict get $strap width] -spacing [dict get $strap spacing] \
+    -pitch $pitch -offset $offset -number_of_straps $count
+  puts [format "grid: %d extra M7 strap pairs from x %.3f" $count [expr {$core_lx + $offset}]]
+}
+puts [format "grid: sense bump at (%.0f, %.0f)" $sense_x $sense_y]
+double_m7 [expr {$sense_x - $sense_reach}] [expr {$sense_x + $sense_reach}]
+set east_third [expr {$core_lx + 2.0 * ($core_ux - $core_lx) / 3.0}]
+double_m7 $east_third $core_ux
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

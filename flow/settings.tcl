@@ -75,9 +75,10 @@ set grid_straps {
   M8 {width 1.5 spacing 1.0 pitch 5.0 offset 0.5}
   M9 {width 1.5 spacing 1.0 pitch 5.0 offset 0.5}
 }
-# extra M7 straps between the regular ones, over this reach around the sense bump
+# reach on either side of the sense bump over which M7 straps are doubled
 set sense_reach 30.0
-set macro_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.5}
+# the SRAMs draw their 2 mW through short M4 pins, so their M5 straps are dense
+set macro_strap {width 0.12 spacing 0.072 pitch 1.08 offset 0.3}
 set cut_pitch {M6 0.078 M8 0.114}
 
 # placement
