@@ -55,13 +55,18 @@ foreach net {VDD VSS} volts [list $supply_voltage 0.0] {
     -error_file $stage_dir/$net.errors
 
   set worst 0.0
+  set count 0
   set file [open $stage_dir/$net.voltage.csv r]
   gets $file
   while {[gets $file line] >= 0} {
     set voltage [lindex [split $line ,] end]
     set worst [expr {max($worst, abs($voltage - $volts))}]
+    incr count
   }
   close $file
+  if {$count == 0} {
+    error "ir: no pin voltages of $net were written"
+  }
   dict set drops $net $worst
 }
 
