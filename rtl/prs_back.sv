@@ -63,7 +63,8 @@ module prs_back #(
   logic [3:0]             rank7_flags;
   logic [55:0]            rank7_anchors;
   logic [5:0]             rank7_profile;
-  logic                   rank7_parity;
+  logic [N_EXT-1:0]       rank7_template_good;
+  logic [5:0]             rank7_layout_good;
 
   logic [7:0]             rank8_type;
   logic [3:0]             rank8_flags;
@@ -82,17 +83,18 @@ module prs_back #(
   logic [55:0]            rank10_anchors;
   logic [5:0]             rank10_profile;
   logic                   rank10_parity;
-  logic [7:0]             rank10_taken;
+  logic [N_EXT-1:0]       rank10_taken;
+  logic [N_EXT-1:0]       key_taken;
+  logic [4:0]             key_flags;
 
   logic [N_EXT-1:0][27:0] template_word;
   logic [N_EXT-1:0]       template_good;
   logic [5:0][20:0]       layout_word;
   logic [5:0][19:0]       layout_code;
   logic [5:0]             layout_good;
-  logic                   parity_bad;
 
   logic [7:0][15:0]       extracted;
-  logic [7:0]             taken;
+  logic [N_EXT-1:0]       taken;
   logic [31:9][15:0]      fixed_field;
   logic [31:0][15:0]      source;
 
@@ -181,8 +183,6 @@ module prs_back #(
     .layout_good   (layout_good)
   );
 
-  assign parity_bad = !(&template_good) || !(&layout_good);
-
   // rank 7
   always_ff @(posedge rank7_clk) begin
     rank7_window <= rank6_window;
@@ -191,10 +191,9 @@ module prs_back #(
     rank7_flags <= rank6_flags;
     rank7_anchors <= rank6_anchors;
     rank7_profile <= rank6_profile;
-    rank7_parity <= parity_bad;
+    rank7_template_good <= template_good;
+    rank7_layout_good <= layout_good;
   end
-
-  assign parity_error = rank7_valid && rank7_parity;
 
   // extractors
   for (genvar e = 0; e < 8; e++) begin : g_extractor
@@ -207,7 +206,7 @@ module prs_back #(
         .rank7_valid   (rank7_valid),
         .rank8_valid   (rank8_valid),
         .template_word (template_word[e][26:0]),
-        .template_good (template_good[e]),
+        .rank7_good    (rank7_template_good[e]),
         .rank6_anchors (rank6_anchors),
         .rank7_len     (rank7_len),
         .rank7_window  (rank7_window),
@@ -216,7 +215,6 @@ module prs_back #(
       );
     end else begin : g_absent
       assign extracted[e] = '0;
-      assign taken[e] = 1'b0;
     end
   end
 
@@ -225,15 +223,19 @@ module prs_back #(
     .clk                    (clk),
     .core_reset             (core_reset),
     .scan_en                (scan_en),
+    .rank5_valid            (rank5_valid),
     .rank6_valid            (rank6_valid),
     .rank7_valid            (rank7_valid),
     .rank8_valid            (rank8_valid),
+    .rank5_vlan_tags        (rank5_type[1:0]),
+    .rank5_l3_type          (rank5_type[5:4]),
+    .rank5_l4_type          (rank5_type[7:6]),
+    .rank5_ethertype_anchor (rank5_anchors[23:16]),
+    .rank5_l3_offset        (rank5_anchors[38:32]),
+    .rank5_l4_offset        (rank5_anchors[46:40]),
     .rank6_window           (rank6_window),
     .rank6_port             (rank6_port),
     .rank6_type             (rank6_type),
-    .rank6_ethertype_anchor (rank6_anchors[23:16]),
-    .rank6_l3_offset        (rank6_anchors[38:32]),
-    .rank6_l4_offset        (rank6_anchors[46:40]),
     .fixed_field            (fixed_field)
   );
 
@@ -256,7 +258,7 @@ module prs_back #(
     .rank9_valid  (rank9_valid),
     .rank10_valid (rank10_valid),
     .layout_code  (layout_code),
-    .layout_good  (layout_good),
+    .rank7_good   (rank7_layout_good),
     .source       (source),
     .key_data     (key_data)
   );
@@ -267,8 +269,10 @@ module prs_back #(
     rank8_flags <= rank7_flags;
     rank8_anchors <= rank7_anchors;
     rank8_profile <= rank7_profile;
-    rank8_parity <= rank7_parity;
+    rank8_parity <= !(&rank7_template_good) || !(&rank7_layout_good);
   end
+
+  assign parity_error = rank8_valid && rank8_parity;
 
   always_ff @(posedge rank9_clk) begin
     rank9_type <= rank8_type;
@@ -292,7 +296,14 @@ module prs_back #(
     key_profile <= rank10_profile;
     key_type <= rank10_type;
     key_offsets <= rank10_anchors;
-    key_status <= {3'b000, rank10_flags[3], rank10_flags[2], rank10_flags[1], rank10_parity, rank10_flags[0], rank10_taken};
+    key_taken <= rank10_taken;
+    key_flags <= {rank10_flags[3], rank10_flags[2], rank10_flags[1], rank10_parity, rank10_flags[0]};
+  end
+
+  always_comb begin
+    key_status = '0;
+    key_status[N_EXT-1:0] = key_taken;
+    key_status[12:8] = key_flags;
   end
 
 endmodule

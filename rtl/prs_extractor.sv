@@ -8,7 +8,7 @@ module prs_extractor (
   input  logic          rank8_valid,
 
   input  logic [26:0]   template_word,
-  input  logic          template_good,
+  input  logic          rank7_good,
   input  logic [55:0]   rank6_anchors,
   input  logic [6:0]    rank7_len,
   input  logic [1023:0] rank7_window,
@@ -28,7 +28,9 @@ module prs_extractor (
   logic [7:0]  anchor_byte;
   logic [7:0]  index;
   logic        usable;
+  logic [15:0] lane_select;
 
+  logic [15:0] rank7_lane_select;
   logic [7:0]  rank7_index;
   logic [15:0] rank7_mask;
   logic        rank7_usable;
@@ -82,17 +84,21 @@ module prs_extractor (
   end
 
   assign index = {1'b0, anchor_byte[6:0]} + {1'b0, offset};
-  assign usable = template_good && enable && anchor_byte[7];
+  assign usable = enable && anchor_byte[7];
+
+  // the low index bits are registered one-hot, so rank 8 starts from a decoded select
+  assign lane_select = 16'd1 << index[3:0];
 
   always_ff @(posedge rank7_clk) begin
+    rank7_lane_select <= lane_select;
     rank7_index <= index;
     rank7_mask <= mask;
     rank7_usable <= usable;
   end
 
-  // the length check waits for rank 8, to keep it off the path from the sram
+  // parity and length are checked in rank 8, to keep them off the path from the sram
   assign in_length = rank7_index < {1'b0, rank7_len};
-  assign taken_now = rank7_usable && in_length;
+  assign taken_now = rank7_usable && rank7_good && in_length;
 
   // byte select, first level
   for (genvar b = 0; b < 127; b++) begin : g_pair
@@ -102,8 +108,13 @@ module prs_extractor (
   // byte 127 pairs with nothing, and is never taken as a field start
   assign window_pair[127] = {rank7_window[7:0], 8'h00};
 
-  for (genvar g = 0; g < 8; g++) begin : g_candidate
-    assign candidate[g] = window_pair[{3'(g), rank7_index[3:0]}];
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      candidate[g] = '0;
+      for (int l = 0; l < 16; l++) begin
+        candidate[g] = candidate[g] | (window_pair[16*g+l] & {16{rank7_lane_select[l]}});
+      end
+    end
   end
 
   always_ff @(posedge rank8_clk) begin

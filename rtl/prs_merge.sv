@@ -10,7 +10,7 @@ module prs_merge (
   input  logic                rank10_valid,
 
   input  logic [5:0][19:0]    layout_code,
-  input  logic [5:0]          layout_good,
+  input  logic [5:0]          rank7_good,
   input  logic [31:0][15:0]   source,
 
   output logic [383:0]        key_data
@@ -25,7 +25,6 @@ module prs_merge (
   logic                    rank11_clk;
 
   logic [5:0][19:0]        rank7_layout;
-  logic [5:0]              rank7_good;
   logic [SLOTS-1:0][4:0]   code;
   logic [SLOTS-1:0][4:0]   rank8_code;
   logic [SLOTS-1:0][4:0]   rank9_code;
@@ -71,7 +70,6 @@ module prs_merge (
 
   always_ff @(posedge rank7_clk) begin
     rank7_layout <= layout_code;
-    rank7_good <= layout_good;
   end
 
   // source codes, zero where the layout word fails parity
