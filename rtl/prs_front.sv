@@ -93,7 +93,6 @@ module prs_front #(
     .rank0_length  (length[0]),
     .rank2_window  (window[2]),
     .rank2_length  (length[2]),
-    .rank3_length  (length[3]),
     .packet_type   (parsed_type),
     .flags         (parsed_flags),
     .anchors       (parsed_anchors)

@@ -8,7 +8,6 @@ module prs_parser (
   input  logic [6:0]    rank0_length,
   input  logic [1023:0] rank2_window,
   input  logic [6:0]    rank2_length,
-  input  logic [6:0]    rank3_length,
 
   output logic [7:0]    packet_type,
   output logic [3:0]    flags,
@@ -44,46 +43,92 @@ module prs_parser (
     return 2'd3;
   endfunction
 
-  // rank 1: type fields at 12, 16 and 20
+  // rank 1: type fields at 12, 16 and 20, blocks at 14 + 4m (tags and labels)
 
   logic [1:0] is_tpid;
   logic [2:0] is_mpls;
   logic [2:0] is_ipv4;
   logic [2:0] is_ipv6;
+  logic       ethernet;
+  logic [4:0] block_fits;
+  logic [4:0] block_bottom;
 
   for (genvar place = 0; place < 3; place++) begin : g_type
     logic [15:0] field;
 
     assign field = window_field(rank0_window, 12 + 4 * place);
+    assign is_mpls[place] = field == 16'h8847 || field == 16'h8848;
+    assign is_ipv4[place] = field == 16'h0800;
+    assign is_ipv6[place] = field == 16'h86DD;
 
     if (place < 2) begin : g_tag
-      always_ff @(posedge rank1_clk) begin
-        is_tpid[place] <= field == 16'h8100 || field == 16'h88A8;
-      end
+      assign is_tpid[place] = field == 16'h8100 || field == 16'h88A8;
     end
-
-    always_ff @(posedge rank1_clk) begin
-      is_mpls[place] <= field == 16'h8847 || field == 16'h8848;
-      is_ipv4[place] <= field == 16'h0800;
-      is_ipv6[place] <= field == 16'h86DD;
-    end
-  end
-
-  // rank 1: four-byte blocks at 14 + 4m (tags and labels)
-
-  logic       ethernet_fits;
-  logic [4:0] block_fits;
-  logic [4:0] bottom;
-
-  always_ff @(posedge rank1_clk) begin
-    ethernet_fits <= rank0_length >= 7'd13;
   end
 
   for (genvar block = 0; block < 5; block++) begin : g_block
-    always_ff @(posedge rank1_clk) begin
-      block_fits[block] <= rank0_length >= 7'(17 + 4 * block);
-      bottom[block] <= lowest_bit(rank0_window, 16 + 4 * block);
+    assign block_fits[block] = rank0_length >= 7'(17 + 4 * block);
+    assign block_bottom[block] = lowest_bit(rank0_window, 16 + 4 * block);
+  end
+
+  assign ethernet = rank0_length >= 7'd13;
+
+  // rank 1: tags and ethertype
+
+  logic       outer_tag;
+  logic       inner_tag;
+  logic       one_tag;
+  logic       two_tags;
+  logic       tag_cut;
+  logic       ethertype_found;
+  logic [2:0] ethertype_place;
+  logic [2:0] label_fits;
+  logic [2:0] label_bottom;
+
+  assign outer_tag = ethernet & is_tpid[0];
+  assign one_tag = outer_tag & block_fits[0];
+  assign inner_tag = one_tag & is_tpid[1];
+  assign two_tags = inner_tag & block_fits[1];
+  assign tag_cut = outer_tag & ~block_fits[0] | inner_tag & ~block_fits[1];
+  assign ethertype_found = ethernet & ~tag_cut;
+  assign ethertype_place[0] = ~outer_tag;
+  assign ethertype_place[1] = one_tag & ~inner_tag;
+  assign ethertype_place[2] = two_tags;
+
+  // labels follow the ethertype, so their blocks start at its place
+  always_comb begin
+    label_fits = block_fits[2:0];
+    label_bottom = block_bottom[2:0];
+    if (ethertype_place[1]) begin
+      label_fits = block_fits[3:1];
+      label_bottom = block_bottom[3:1];
     end
+    if (ethertype_place[2]) begin
+      label_fits = block_fits[4:2];
+      label_bottom = block_bottom[4:2];
+    end
+  end
+
+  logic       truncated_1;
+  logic [1:0] vlan_count_1;
+  logic [2:0] ethertype_place_1;
+  logic       ethertype_found_1;
+  logic       type_mpls_1;
+  logic       type_ipv4_1;
+  logic       type_ipv6_1;
+  logic [2:0] label_fits_1;
+  logic [2:0] label_bottom_1;
+
+  always_ff @(posedge rank1_clk) begin
+    truncated_1 <= ~ethernet | tag_cut;
+    vlan_count_1 <= {two_tags, one_tag & ~two_tags};
+    ethertype_place_1 <= ethertype_place;
+    ethertype_found_1 <= ethertype_found;
+    type_mpls_1 <= ethertype_found & |(ethertype_place & is_mpls);
+    type_ipv4_1 <= ethertype_found & |(ethertype_place & is_ipv4);
+    type_ipv6_1 <= ethertype_found & |(ethertype_place & is_ipv6);
+    label_fits_1 <= label_fits;
+    label_bottom_1 <= label_bottom;
   end
 
   // rank 1: L3 candidates at 14 + 4j
@@ -100,19 +145,25 @@ module prs_parser (
   logic [L3_PLACES-1:0]      fragment;
   logic [L3_PLACES-1:0]      later_fragment;
 
+  // every L3 and L4 offset is 2 mod 4, so header ends are counted in four-byte words from
+  // byte 2: a header that ends at byte 4w + 1 fits when w <= (hdr_len - 1) / 4
+  logic [4:0] last_word_0;
+
+  assign last_word_0 = 5'((rank0_length - 7'd1) >> 2);
+
   for (genvar place = 0; place < L3_PLACES; place++) begin : g_l3
     localparam int START = 14 + 4 * place;
 
     logic [7:0] first;
     logic [7:0] flags_byte;
     logic [7:0] offset_byte;
-    logic [7:0] header_end;
+    logic [4:0] header_end;
     logic       offset_nonzero;
 
     assign first = window_byte(rank0_window, START);
     assign flags_byte = window_byte(rank0_window, START + 6);
     assign offset_byte = window_byte(rank0_window, START + 7);
-    assign header_end = 8'(START) + {2'b00, first[3:0], 2'b00};
+    assign header_end = 5'(3 + place) + {1'b0, first[3:0]};
     assign offset_nonzero = |flags_byte[4:0] || |offset_byte;
 
     always_ff @(posedge rank1_clk) begin
@@ -120,7 +171,7 @@ module prs_parser (
       version6[place] <= first[7:4] == 4'd6;
       ihl[place] <= first[3:0];
       ihl_ok[place] <= first[3:0] >= 4'd5;
-      ipv4_fits[place] <= header_end <= {1'b0, rank0_length} + 8'd1;
+      ipv4_fits[place] <= header_end <= last_word_0;
       first_fits[place] <= rank0_length >= 7'(START);
       ipv6_fits[place] <= rank0_length >= 7'(START + 39);
       protocol[place] <= l4_code(window_byte(rank0_window, START + 9));
@@ -140,83 +191,36 @@ module prs_parser (
     end
   end
 
-  // rank 2: tags
-
-  logic       outer_tag;
-  logic       inner_tag;
-  logic       one_tag;
-  logic       two_tags;
-  logic       tag_cut;
-  logic       ethertype_found;
-  logic [2:0] ethertype_place;
-
-  assign outer_tag = ethernet_fits & is_tpid[0];
-  assign one_tag = outer_tag & block_fits[0];
-  assign inner_tag = one_tag & is_tpid[1];
-  assign two_tags = inner_tag & block_fits[1];
-  assign tag_cut = outer_tag & ~block_fits[0] | inner_tag & ~block_fits[1];
-  assign ethertype_found = ethernet_fits & ~tag_cut;
-  assign ethertype_place[0] = ~outer_tag;
-  assign ethertype_place[1] = one_tag & ~inner_tag;
-  assign ethertype_place[2] = two_tags;
-
-  // rank 2: ethertype
-
-  logic type_mpls;
-  logic type_ipv4;
-  logic type_ipv6;
-
-  assign type_mpls = ethertype_found & |(ethertype_place & is_mpls);
-  assign type_ipv4 = ethertype_found & |(ethertype_place & is_ipv4);
-  assign type_ipv6 = ethertype_found & |(ethertype_place & is_ipv6);
-
   // rank 2: label stack
 
-  logic [2:0] label_fits;
-  logic [2:0] label_bottom;
   logic [2:0] label_present;
   logic [2:0] stack_end;
   logic       stack_cut;
   logic       stack_error;
   logic [1:0] label_count;
 
-  always_comb begin
-    label_fits = block_fits[2:0];
-    label_bottom = bottom[2:0];
-    if (ethertype_place[1]) begin
-      label_fits = block_fits[3:1];
-      label_bottom = bottom[3:1];
-    end
-    if (ethertype_place[2]) begin
-      label_fits = block_fits[4:2];
-      label_bottom = bottom[4:2];
-    end
-  end
-
-  assign label_present[0] = type_mpls & label_fits[0];
-  assign label_present[1] = label_present[0] & ~label_bottom[0] & label_fits[1];
-  assign label_present[2] = label_present[1] & ~label_bottom[1] & label_fits[2];
-  assign stack_end = label_present & label_bottom;
-  assign stack_cut = type_mpls & ~label_fits[0] | label_present[0] & ~label_bottom[0] & ~label_fits[1] | label_present[1] & ~label_bottom[1] & ~label_fits[2];
-  assign stack_error = label_present[2] & ~label_bottom[2];
+  assign label_present[0] = type_mpls_1 & label_fits_1[0];
+  assign label_present[1] = label_present[0] & ~label_bottom_1[0] & label_fits_1[1];
+  assign label_present[2] = label_present[1] & ~label_bottom_1[1] & label_fits_1[2];
+  assign stack_end = label_present & label_bottom_1;
+  assign stack_cut = type_mpls_1 & ~label_fits_1[0] | label_present[0] & ~label_bottom_1[0] & ~label_fits_1[1] | label_present[1] & ~label_bottom_1[1] & ~label_fits_1[2];
+  assign stack_error = label_present[2] & ~label_bottom_1[2];
   assign label_count = label_present[2] ? 2'd3 : {label_present[1], label_present[0] & ~label_present[1]};
 
   // rank 2: L3 candidate
 
-  logic [1:0]           vlan_count;
   logic [L3_PLACES-1:0] l3_place;
   logic [2:0]           l3_index;
   logic                 l3_found;
 
-  assign vlan_count = {two_tags, one_tag & ~two_tags};
-  assign l3_found = ethertype_found & (~type_mpls | |stack_end);
-  assign l3_index = {1'b0, vlan_count} + (type_mpls ? {1'b0, label_count} : 3'd0);
+  assign l3_found = ethertype_found_1 & (~type_mpls_1 | |stack_end);
+  assign l3_index = {1'b0, vlan_count_1} + (type_mpls_1 ? {1'b0, label_count} : 3'd0);
 
   always_comb begin
     l3_place = '0;
     for (int tags = 0; tags < 3; tags++) begin
-      if (ethertype_place[tags]) begin
-        l3_place[tags] = ethertype_found & ~type_mpls;
+      if (ethertype_place_1[tags]) begin
+        l3_place[tags] = ethertype_found_1 & ~type_mpls_1;
         for (int label = 0; label < 3; label++) begin
           l3_place[tags + label + 1] = stack_end[label];
         end
@@ -289,15 +293,15 @@ module prs_parser (
   logic [L4_PLACES-1:0] data_offset_ok_2;
 
   always_ff @(posedge rank2_clk) begin
-    vlan_count_2 <= vlan_count;
-    ethertype_found_2 <= ethertype_found;
+    vlan_count_2 <= vlan_count_1;
+    ethertype_found_2 <= ethertype_found_1;
     label_count_2 <= label_count;
-    truncated_2 <= ~ethernet_fits | tag_cut | stack_cut;
+    truncated_2 <= truncated_1 | stack_cut;
     error_2 <= stack_error;
     l3_found_2 <= l3_found;
-    l3_by_version_2 <= type_mpls;
-    l3_ipv4_2 <= type_ipv4;
-    l3_ipv6_2 <= type_ipv6;
+    l3_by_version_2 <= type_mpls_1;
+    l3_ipv4_2 <= type_ipv4_1;
+    l3_ipv6_2 <= type_ipv6_1;
     l3_index_2 <= l3_index;
     version4_2 <= selected_version4;
     version6_2 <= selected_version6;
@@ -345,23 +349,37 @@ module prs_parser (
   assign l4_index = ipv4_present ? {1'b0, l3_index_2} + ihl_2 - 4'd5 : {1'b0, l3_index_2} + 4'd5;
   assign l4_place = l4_found ? L4_PLACES'(1) << l4_index : '0;
 
-  // rank 3: TCP header and payload against the length
+  // rank 3: every L4 candidate against the length
 
+  logic [L4_PLACES-1:0]      l4_first_fits;
+  logic [L4_PLACES-1:0]      l4_readable;
+  logic [L4_PLACES-1:0]      udp_fits;
+  logic [L4_PLACES-1:0]      udp_payload_fits;
   logic [L4_PLACES-1:0]      tcp_fits;
   logic [L4_PLACES-1:0]      tcp_payload_fits;
   logic [L4_PLACES-1:0][6:0] tcp_payload;
 
+  logic [4:0] last_word_2;
+  logic [4:0] last_start_2;
+
+  assign last_word_2 = 5'((rank2_length - 7'd1) >> 2);
+  assign last_start_2 = 5'((rank2_length - 7'd2) >> 2);
+
   for (genvar place = 0; place < L4_PLACES; place++) begin : g_l4_length
     localparam int START = 34 + 4 * place;
 
-    logic [7:0] header_end;
+    logic [5:0] header_end;
 
-    assign header_end = 8'(START) + {2'b00, upper_nibble(rank2_window, START + 12), 2'b00};
+    assign header_end = 6'(8 + place) + {2'b00, upper_nibble(rank2_window, START + 12)};
 
     always_ff @(posedge rank3_clk) begin
-      tcp_fits[place] <= header_end <= {1'b0, rank2_length} + 8'd1;
-      tcp_payload_fits[place] <= header_end <= {1'b0, rank2_length};
-      tcp_payload[place] <= header_end[6:0];
+      l4_first_fits[place] <= rank2_length >= 7'(START);
+      l4_readable[place] <= rank2_length >= 7'(START + 12);
+      udp_fits[place] <= rank2_length >= 7'(START + 7);
+      udp_payload_fits[place] <= rank2_length >= 7'(START + 8);
+      tcp_fits[place] <= header_end <= {1'b0, last_word_2};
+      tcp_payload_fits[place] <= header_end <= {1'b0, last_start_2};
+      tcp_payload[place] <= {header_end[4:0], 2'b10};
     end
   end
 
@@ -399,33 +417,33 @@ module prs_parser (
 
   // rank 4: L4 fields at the chosen place
 
-  logic       l4_first_fits;
-  logic       l4_readable;
-  logic       udp_fits;
-  logic       udp_payload_fits;
-  logic       selected_data_offset_ok;
-  logic       selected_tcp_fits;
-  logic       selected_payload_fits;
-  logic [6:0] selected_payload;
+  logic       chosen_first_fits;
+  logic       chosen_readable;
+  logic       chosen_udp_fits;
+  logic       chosen_udp_payload_fits;
+  logic       chosen_data_offset_ok;
+  logic       chosen_tcp_fits;
+  logic       chosen_payload_fits;
+  logic [6:0] chosen_payload;
 
   always_comb begin
-    l4_first_fits = 1'b0;
-    l4_readable = 1'b0;
-    udp_fits = 1'b0;
-    udp_payload_fits = 1'b0;
-    selected_data_offset_ok = 1'b0;
-    selected_tcp_fits = 1'b0;
-    selected_payload_fits = 1'b0;
-    selected_payload = '0;
+    chosen_first_fits = 1'b0;
+    chosen_readable = 1'b0;
+    chosen_udp_fits = 1'b0;
+    chosen_udp_payload_fits = 1'b0;
+    chosen_data_offset_ok = 1'b0;
+    chosen_tcp_fits = 1'b0;
+    chosen_payload_fits = 1'b0;
+    chosen_payload = '0;
     for (int place = 0; place < L4_PLACES; place++) begin
-      l4_first_fits |= l4_place_3[place] & (rank3_length >= 7'(34 + 4 * place));
-      l4_readable |= l4_place_3[place] & (rank3_length >= 7'(46 + 4 * place));
-      udp_fits |= l4_place_3[place] & (rank3_length >= 7'(41 + 4 * place));
-      udp_payload_fits |= l4_place_3[place] & (rank3_length >= 7'(42 + 4 * place));
-      selected_data_offset_ok |= l4_place_3[place] & data_offset_ok_3[place];
-      selected_tcp_fits |= l4_place_3[place] & tcp_fits[place];
-      selected_payload_fits |= l4_place_3[place] & tcp_payload_fits[place];
-      selected_payload |= {7{l4_place_3[place]}} & tcp_payload[place];
+      chosen_first_fits |= l4_place_3[place] & l4_first_fits[place];
+      chosen_readable |= l4_place_3[place] & l4_readable[place];
+      chosen_udp_fits |= l4_place_3[place] & udp_fits[place];
+      chosen_udp_payload_fits |= l4_place_3[place] & udp_payload_fits[place];
+      chosen_data_offset_ok |= l4_place_3[place] & data_offset_ok_3[place];
+      chosen_tcp_fits |= l4_place_3[place] & tcp_fits[place];
+      chosen_payload_fits |= l4_place_3[place] & tcp_payload_fits[place];
+      chosen_payload |= {7{l4_place_3[place]}} & tcp_payload[place];
     end
   end
 
@@ -449,15 +467,15 @@ module prs_parser (
   assign tcp = l4_any & l4_code_3 == 2'd1;
   assign udp = l4_any & l4_code_3 == 2'd2;
   assign l4_other = l4_any & l4_code_3 == 2'd3;
-  assign tcp_present = tcp & l4_readable & selected_data_offset_ok & selected_tcp_fits;
-  assign udp_present = udp & udp_fits;
-  assign l4_other_present = l4_other & l4_first_fits;
-  assign l4_cut = tcp & (~l4_readable | selected_data_offset_ok & ~selected_tcp_fits) | udp & ~udp_fits | l4_other & ~l4_first_fits;
-  assign l4_error = tcp & l4_readable & ~selected_data_offset_ok;
-  assign payload_present = tcp_present & selected_payload_fits | udp_present & udp_payload_fits;
+  assign tcp_present = tcp & chosen_readable & chosen_data_offset_ok & chosen_tcp_fits;
+  assign udp_present = udp & chosen_udp_fits;
+  assign l4_other_present = l4_other & chosen_first_fits;
+  assign l4_cut = tcp & (~chosen_readable | chosen_data_offset_ok & ~chosen_tcp_fits) | udp & ~chosen_udp_fits | l4_other & ~chosen_first_fits;
+  assign l4_error = tcp & chosen_readable & ~chosen_data_offset_ok;
+  assign payload_present = tcp_present & chosen_payload_fits | udp_present & chosen_udp_payload_fits;
   assign l4_type = {udp_present | l4_other_present, tcp_present | l4_other_present};
   assign l4_offset = {5'd8 + {1'b0, l4_index_3}, 2'b10};
-  assign payload_offset = tcp ? selected_payload : {5'd10 + {1'b0, l4_index_3}, 2'b10};
+  assign payload_offset = tcp ? chosen_payload : {5'd10 + {1'b0, l4_index_3}, 2'b10};
 
   // rank 4 registers
 

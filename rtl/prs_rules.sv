@@ -105,29 +105,31 @@ module prs_rules #(
 
   // rank 5: match, lowest index wins
 
-  logic [19:0]           key;
-  logic [5:0]            digest;
-  logic [RULES-1:0]      hit;
-  logic [RULES-1:0]      winner;
-  logic [RULES-1:0][5:0] candidate;
-  logic [5:0]            chosen;
-  logic                  earlier;
+  logic [19:0] key;
+  logic [5:0]  digest;
+  logic [5:0]  chosen;
 
   assign key = {packet_type, port, flags[0], flags[1], flags[2], flags[3]};
   assign digest = {packet_type[7:4], |packet_type[1:0], |packet_type[3:2]};
 
+  logic [RULES-1:0]      hit;
+  logic [RULES-1:0]      winner;
+  logic [RULES-1:0][5:0] outcome;
+
   for (genvar rule = 0; rule < RULES; rule++) begin : g_match
     assign hit[rule] = enable[rule] & ~|((key ^ match_value[rule]) & care[rule]);
-    assign candidate[rule] = base[rule] & ~insert[rule] | digest & insert[rule];
+    assign outcome[rule] = base[rule] & ~insert[rule] | digest & insert[rule];
+    if (rule == 0) begin : g_first
+      assign winner[rule] = hit[rule];
+    end else begin : g_later
+      assign winner[rule] = hit[rule] & ~|hit[rule-1:0];
+    end
   end
 
   always_comb begin
-    earlier = 1'b0;
     chosen = '0;
     for (int rule = 0; rule < RULES; rule++) begin
-      winner[rule] = hit[rule] & ~earlier;
-      earlier |= hit[rule];
-      chosen |= {6{winner[rule]}} & candidate[rule];
+      chosen |= {6{winner[rule]}} & outcome[rule];
     end
   end
 
