@@ -9,7 +9,8 @@ SDC_SHIFT := constraints/shift.sdc
 MACROS := fakeram7_64x28 fakeram7_64x21
 MACRO_LIBS := $(MACROS:%=$(BUILD)/lib/%.lib)
 
-SIGNOFF = signoff run -j $(THREADS) signoff/$(TOP).toml
+# trial builds name their own report folder in SIGNOFF_OUT
+signoff_run = signoff run -j $(THREADS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)$(1)) signoff/$(TOP).toml
 
 # the layout stage whose netlist and DEF the CI checks
 PLACED_STAGE ?= place_opt
@@ -51,14 +52,14 @@ synth-units: $(UNITS_DIR)/cells_by_unit.txt
 eqcheck: $(EQUIV_DIR)/pass
 
 bench:
-	$(SIGNOFF) --only lock,design,bench
+	$(call signoff_run) --only lock,design,bench
 
 early: $(PLACED_DEF) $(MACRO_LIBS)
-	$(SIGNOFF) --early $(PLACED_DEF)
+	$(call signoff_run,.early) --early $(PLACED_DEF)
 
 # the whole sign-off, from the routed layout of the default build folder
 signoff: $(SYNTH_DIR)/netlist.v $(BUILD)/final/final.def $(BUILD)/final/final.gds $(MACRO_LIBS)
-	$(SIGNOFF)
+	$(call signoff_run)
 
 # ci
 # steps run in order and stop at the first failure, since later ones read
