@@ -21,7 +21,7 @@ $(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sha
 	$$(LAYOUT_ENV) $$(PNR) flow/$(3).tcl > $$(@D)/$(1).log 2>&1 || { tail -30 $$(@D)/$(1).log; exit 1; }
 	@grep -h "^$(1):\|^figure:\|^scan:\|^grid:\|^floorplan:" $$(@D)/$(1).log | head -60 || true
 
-$(BUILD)/$(1)/$(1).def $(BUILD)/$(1)/$(1).v: $(BUILD)/$(1)/$(1).odb
+$(BUILD)/$(1)/$(1).def: $(BUILD)/$(1)/$(1).odb
 	@test -f $$@
 
 .PHONY: $(1)
@@ -34,7 +34,10 @@ $(eval $(call layout_stage,place,$(PLACE_INPUTS),place))
 $(eval $(call layout_stage,scan,$(SCAN_INPUTS),scan_stitch))
 $(eval $(call layout_stage,place_opt,$(PLACE_OPT_INPUTS),place_opt))
 
-$(BUILD)/scan/chains.txt: $(BUILD)/scan/scan.odb
+$(BUILD)/scan/chains.txt $(BUILD)/scan/scan.v: $(BUILD)/scan/scan.odb
+	@test -f $@
+
+$(BUILD)/place_opt/place_opt.v: $(BUILD)/place_opt/place_opt.odb
 	@test -f $@
 
 $(BUILD)/grid/bumps.csv $(BUILD)/grid/power_sources.toml: $(BUILD)/grid/grid.odb
@@ -49,13 +52,23 @@ $(BUILD)/ir/ir.txt: $(BUILD)/ir/inputs.sha
 	$(LAYOUT_ENV) $(PNR) flow/ir.tcl > $(@D)/ir.log 2>&1 || { tail -30 $(@D)/ir.log; exit 1; }
 	@cat $@
 
-$(BUILD)/ir/ir_vdd.png: $(BUILD)/ir/ir.txt flow/images.tcl
-	$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -threads $(THREADS) \
-	  flow/images.tcl > $(@D)/images.log 2>&1 || { tail -30 $(@D)/images.log; exit 1; }
+# pictures
+# the router draws none, so the open tool reads the DEF and draws them; for
+# the map it redoes the estimate, which takes it some minutes
+PICTURE = $(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -threads $(THREADS)
 
-.PHONY: ir ir-map
+$(BUILD)/ir/ir_vdd.png: $(BUILD)/ir/ir.txt flow/ir_map.tcl
+	$(PICTURE) flow/ir_map.tcl > $(@D)/ir_map.log 2>&1 || { tail -30 $(@D)/ir_map.log; exit 1; }
+	@test -f $@
+
+$(BUILD)/place_opt/layout.png: $(BUILD)/place_opt/place_opt.def flow/layout_image.tcl
+	$(PICTURE) flow/layout_image.tcl > $(@D)/layout_image.log 2>&1 || { tail -30 $(@D)/layout_image.log; exit 1; }
+	@test -f $@
+
+.PHONY: ir ir-map layout-image
 ir: $(BUILD)/ir/ir.txt
 ir-map: $(BUILD)/ir/ir_vdd.png
+layout-image: $(BUILD)/place_opt/layout.png
 
 # floorplan and scan targets of the placed design
 FLOORPLAN_CHECK := floorplan-check

@@ -1,6 +1,5 @@
 source flow/settings.tcl
 set stage_dir $build_dir/ir
-set layout_def $build_dir/place_opt/place_opt.def
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -36,14 +35,9 @@ gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/*" visible false
 gui::set_display_controls "Heat Maps/IR Drop" visible true
 gui::set_heatmap IRDrop Net VDD
+gui::set_heatmap IRDrop GridX 2.5
+gui::set_heatmap IRDrop GridY 2.5
+gui::set_heatmap IRDrop ShowLegend 1
 gui::set_heatmap IRDrop rebuild
 save_image -area $area -resolution 0.1 $stage_dir/ir_vdd.png
-
-# layout, from the placed design
-gui::set_display_controls "Heat Maps/IR Drop" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Layers/M8" visible false
-gui::set_display_controls "Layers/M9" visible false
-save_image -area $area -resolution 0.1 $stage_dir/layout.png
 exit
