@@ -28,11 +28,9 @@ module prs_rules #(
   logic [31:0] staged_word;
   logic [3:0]  staged_rule;
   logic        staged_valid;
-  logic        take_staged;
 
   assign stage_write = rule_write & ~rule_word;
   assign commit = rule_write & rule_word;
-  assign take_staged = staged_valid & staged_rule == rule_index;
 
   prs_clock_gate u_stage_gate (
     .clk         (clk),
@@ -61,9 +59,14 @@ module prs_rules #(
 
   for (genvar rule = 0; rule < RULES; rule++) begin : g_rule
     logic        rule_clk;
+    logic        take_staged;
     logic [31:0] first_word;
     logic [19:0] rule_care;
     logic        rule_enable;
+
+    // compare the stage with this rule's own number rather than the late rule_index; the
+    // gate opens only for this rule's commit, where the two agree
+    assign take_staged = staged_valid & staged_rule == 4'(rule);
 
     prs_clock_gate u_gate (
       .clk         (clk),
