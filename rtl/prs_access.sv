@@ -95,8 +95,8 @@ module prs_access #(
   assign serve_here = pending & ~sram_hit & ~core_reset;
   assign complete = serve_here | sram_done & request_seen & sram_hit;
 
-  // sram_done follows its access by one cycle, so an access performed in the last cycle
-  // before a core reset completes during the reset and is not asked for again
+  // sram_done comes one cycle after its access, which lets an access performed just before
+  // a core reset complete during the reset instead of being asked for again
   assign sram_request = pending & sram_hit & ~core_reset;
   assign sram_write = access_write;
   assign sram_addr = access_addr;

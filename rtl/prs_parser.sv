@@ -95,7 +95,7 @@ module prs_parser (
   assign ethertype_place[1] = one_tag & ~inner_tag;
   assign ethertype_place[2] = two_tags;
 
-  // labels follow the ethertype, so their blocks start at its place
+  // label blocks start at the ethertype's place
   always_comb begin
     label_fits = block_fits[2:0];
     label_bottom = block_bottom[2:0];
@@ -145,8 +145,8 @@ module prs_parser (
   logic [L3_PLACES-1:0]      fragment;
   logic [L3_PLACES-1:0]      later_fragment;
 
-  // every L3 and L4 offset is 2 mod 4, so header ends are counted in four-byte words from
-  // byte 2: a header that ends at byte 4w + 1 fits when w <= (hdr_len - 1) / 4
+  // header ends are counted in four-byte words from byte 2, because every L3 and L4 offset
+  // is 2 mod 4. a header ending at byte 4w + 1 fits when w <= (hdr_len - 1) / 4
   logic [4:0] last_word_0;
 
   assign last_word_0 = 5'((rank0_length - 7'd1) >> 2);

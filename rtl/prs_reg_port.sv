@@ -28,9 +28,8 @@ module prs_reg_port (
     .q   (done_sync)
   );
 
-  // request to the core; a new one waits until done has been seen low, so a done still in
-  // the synchronizer from before a register reset (which the synchronizer keeps) can never
-  // acknowledge it
+  // a new request waits until done has been seen low, because done's synchronizer has no
+  // reset and may still hold a completion from before a register reset
   always_ff @(posedge clk) begin
     request <= reg_req & ~reset & (request | ~done_sync);
   end

@@ -64,7 +64,7 @@ module prs_rules #(
     logic [19:0] rule_care;
     logic        rule_enable;
 
-    // compare the stage with this rule's own number rather than the late rule_index; the
+    // compare the stage with this rule's own number rather than the late rule_index. the
     // gate opens only for this rule's commit, where the two agree
     assign take_staged = staged_valid & staged_rule == 4'(rule);
 
