@@ -182,7 +182,9 @@ The request crosses into ``clk_core`` through a two-flop synchronizer, and addre
 flag and data are held in ``clk_reg`` registers while it is high. The core performs the
 access, holds the read word in a ``clk_core`` register and raises a done level, which crosses
 back through a synchronizer and becomes ``reg_ack``. Done falls once the synchronized request
-is low.
+is low. ``reg_ack`` falls one ``clk_reg`` edge after ``reg_req`` falls. A request raised
+while the core's done is still seen high is held in the port and taken once done has been
+seen low, so a completion never acknowledges a later request.
 
 Rules, status, control and unmapped addresses are served as soon as the request is seen in
 ``clk_core``. An SRAM access waits for the first cycle in which rank 6 carries no valid
@@ -335,8 +337,10 @@ Resets
      - No access is performed during the reset. The access is performed after release and
        then acknowledged. A rule write performed after the reset is kept.
    * - register reset
-     - ``reg_ack`` falls and the port's request, held data and the synchronizer of done are
-       cleared. The core sees the request fall and drops done. A write in flight is performed
+     - ``reg_ack`` falls, and the port's request and held data are cleared. The core sees
+       the request fall and drops done. A request raised after the reset is taken only once
+       done has been seen low, so a completion from before the reset never acknowledges
+       it. A write in flight is performed
        once or not at all, and a read returns nothing.
    * - ``reg_req`` during a register reset
      - ``reg_req`` must be low while ``rst_reg_n`` is low, and the requester is reset with

@@ -321,11 +321,12 @@ high. Exactly one key leaves for every accepted header, in order.
      - port registers for ``hdr_*`` at the west edge
    * - 1
      - compares at every candidate: TPIDs, MPLS types and bottom-of-stack bits, version
-       nibbles, IHL, protocol and next header, fragment fields, TCP data offsets
+       nibbles, IHL, protocol and next header, fragment fields, TCP data offsets; VLAN tags
+       and the EtherType resolved; IPv4 length checks
    * - 2
-     - VLAN and MPLS depth, L3 offset and type, IHL and protocol of the chosen L3
+     - MPLS depth, L3 offset and type, IHL and protocol of the chosen L3
    * - 3
-     - L4 offset and type, length checks against ``hdr_len``
+     - L4 offset and type, L4 length checks against ``hdr_len``
    * - 4
      - L4 fields, payload offset, packet type, anchors, status flags
    * - 5
@@ -335,7 +336,8 @@ high. Exactly one key leaves for every accepted header, in order.
    * - 7
      - SRAM data, parity check, byte index of each field, fixed fields from the window
    * - 8
-     - extractor byte select, first level (128 bytes to 8 candidates)
+     - extractor byte select, first level (128 bytes to 8 candidates), length check of each
+       field, parity result
    * - 9
      - extractor byte select, second level, and mask
    * - 10
