@@ -371,8 +371,9 @@ are ignored while the internal core reset is active. The first header accepted a
 is the one sampled at the third rising edge of ``clk_core`` at which ``rst_core_n`` is high.
 Headers already in the pipeline when the internal reset starts give no key.
 
-A register reset clears the register port's request and acknowledge and the synchronizer that
-carries the core's completion into ``clk_reg``. The core pipeline is not affected by it.
+A register reset clears the register port's request, held data and acknowledge. A request
+raised after it is taken only once the core's done has been seen low. The core pipeline is
+not affected by it.
 
 The outcome of an access across either reset is given in the interface specification.
 
