@@ -18,6 +18,7 @@ set target_header {M4 {count 520 pitch 0.096} M6 {count 520 pitch 0.128}}
 set target_sides {hdr_ west key_ east reg_ south clk_ south rst_ south scan_ north}
 set target_chains {clk_core 39 clk_reg 1}
 set target_chain_limit 400
+set slvt_limit 25.0
 set top_signal_layer 7
 set lowest_open_layer 5
 
@@ -285,6 +286,8 @@ check keepout-shapes [expr {$low_shapes == 0 && $low_wires == 0}] \
 # utilization: cells and macros over the core less the keep-out
 set cell_area 0.0
 set macro_area 0.0
+set cells 0
+set slvt_cells 0
 dict for {name component} $components {
   set master [lindex $component 0]
   set class [dict get $masters $master class]
@@ -295,6 +298,10 @@ dict for {name component} $components {
     continue
   } else {
     set cell_area [expr {$cell_area + $width * $height}]
+    incr cells
+    if {[string match *_SL $master]} {
+      incr slvt_cells
+    }
   }
 }
 set free_area [expr {$core_width * $core_height - [dict get $target_keepout size] ** 2}]
@@ -302,6 +309,10 @@ set measured [expr {100.0 * ($cell_area + $macro_area) / $free_area}]
 check utilization [expr {abs($measured - $target_utilization) <= $utilization_tolerance}] \
   [format "%.2f%% (cells %.1f um2, macros %.1f um2, core less keep-out %.1f um2), target %.0f%% within %.0f" \
     $measured $cell_area $macro_area $free_area $target_utilization $utilization_tolerance]
+
+set slvt_share [expr {100.0 * $slvt_cells / max(1, $cells)}]
+check slvt-share [expr {$slvt_share <= $slvt_limit}] \
+  [format "%d of %d cells SLVT (%.1f%%), at most %.0f%%" $slvt_cells $cells $slvt_share $slvt_limit]
 
 # pins
 proc side {x y} {
