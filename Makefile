@@ -43,7 +43,7 @@ $(BUILD)/lib/%.lib: $(KIT)/lib/NLDM/%.lib scripts/liberty_without_power.tcl
 	tclsh scripts/liberty_without_power.tcl $< $@
 
 # targets
-all: synth
+all: synth $(lastword $(LAYOUT_STAGES))
 
 synth: $(SYNTH_DIR)/netlist.v
 
