@@ -7,7 +7,7 @@ set_thread_count $place_threads
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # a first placement by wire length alone, which the chains are stitched by
-global_placement -density $place_density -skip_io
+global_placement -density $place_density
 
 write_db $stage_dir/place.odb
 write_def $stage_dir/place.def

@@ -19,7 +19,7 @@ if {[file size $stage_dir/check_setup.rpt] > 0} {
   error "place_opt: [exec head -20 $stage_dir/check_setup.rpt]"
 }
 
-global_placement -timing_driven -incremental -density $place_density -skip_io
+global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
