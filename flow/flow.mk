@@ -1,4 +1,5 @@
 LAYOUT_STAGES := floorplan grid place scan place_opt
+LAYOUT_RESULTS := $(LAYOUT_STAGES) ir ir-map layout-image
 LAYOUT_ENV = BUILD_DIR=$(BUILD) MACRO_LIBS="$(MACRO_LIBS)" FLOW_HOME=$(FLOW_HOME)
 OPENROAD ?= openroad
 PLACED_DEF ?= $(BUILD)/place_opt/place_opt.def

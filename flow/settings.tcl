@@ -67,6 +67,10 @@ set bump_first_vdd {20.0 20.0}
 set bump_pad 16.0
 
 # grid
+# M8 and M9 straps keep 1 um from any edge of 1 um or longer and are at most
+# 2 um wide, so no net can cover more than a third of either layer; 1.5 um at
+# a 5 um pitch gives each net 30%, and the pitch divides the bump pitch, so
+# every pad sees the same straps
 set rail_width 0.018
 set grid_straps {
   M5 {width 0.12 spacing 0.072 pitch 5.4 offset 1.0}
