@@ -550,7 +550,11 @@ module eumeces_prs_tb;
       pick = $urandom_range(99);
       stack.data_offset = pick < 50 ? 5 : pick < 96 ? $urandom_range(15, 6) : $urandom_range(4);
       stack.more_fragments = $urandom_range(99) < 8;
-      stack.fragment_offset = $urandom_range(99) < 8 ? $urandom_range(8191, 1) : 0;
+      pick = $urandom_range(99);
+      if (pick < 3) stack.fragment_offset = $urandom_range(255, 1);
+      else if (pick < 6) stack.fragment_offset = $urandom_range(31, 1) << 8;
+      else if (pick < 9) stack.fragment_offset = $urandom_range(8191, 1);
+      else stack.fragment_offset = 0;
       stack.other_length = $urandom_range(40, 1);
       return stack;
     endfunction
@@ -614,8 +618,11 @@ module eumeces_prs_tb;
       int pick;
       int len;
       pick = $urandom_range(99);
-      if (pick < 55) len = finish - 1 + $urandom_range(40);
-      else if (pick < 75) len = $urandom_range(127);
+      if (pick < 50) len = finish - 1 + $urandom_range(40);
+      else if (pick < 65) len = $urandom_range(127);
+      else if (pick < 75) len = finish - 4 + $urandom_range(6);
+      else if (pick < 85 && built_l4 != ABSENT) len = built_l4 + $urandom_range(14) - 2;
+      else if (built_l3 != ABSENT) len = built_l3 + $urandom_range(22) - 2;
       else len = finish - 4 + $urandom_range(6);
       if (len < 0) len = 0;
       if (len > 127) len = 127;
@@ -765,13 +772,22 @@ module eumeces_prs_tb;
       return word;
     endfunction
 
+    // half of the slots take an extractor, so that most fields reach the key
+    function int random_code();
+      return $urandom_range(1) ? $urandom_range(N_EXT, 1) : $urandom_range(31);
+    endfunction
+
+    function bit [31:0] random_layout();
+      return layout_word(random_code(), random_code(), random_code(), random_code());
+    endfunction
+
     task load_tables(int enable_percent);
       for (int extractor = 0; extractor < N_EXT; extractor++)
         for (int profile = 0; profile < 64; profile++)
           write_reg(template_address(extractor, profile), random_template(enable_percent));
       for (int table_index = 0; table_index < 6; table_index++)
         for (int profile = 0; profile < 64; profile++)
-          write_reg(layout_address(table_index, profile), $urandom);
+          write_reg(layout_address(table_index, profile), random_layout());
     endtask
 
     function bit [31:0] rule_first(bit [19:0] value, bit [5:0] base, bit [5:0] insert);
@@ -1007,6 +1023,60 @@ module eumeces_prs_tb;
                     61, 62);
       drain();
 
+      // every L4 position, with lengths around its first byte and its data offset byte
+      for (int place = 0; place < 16; place++) begin
+        int l4;
+        int lowest;
+        int highest;
+        int depth;
+        l4 = 34 + 4 * place;
+        lowest = place > 10 ? place - 10 : 0;
+        highest = place < 5 ? place : 5;
+        depth = lowest + place % (highest - lowest + 1);
+        for (int kind = 0; kind < 3; kind++) begin
+          stack = plain_stack(depth > 2 ? 2 : depth, depth > 2 ? depth - 2 : 0, L3_IPV4,
+                              kind == 0 ? PROTOCOL_ICMP : PROTOCOL_TCP);
+          stack.ihl = (l4 - 14 - 4 * depth) / 4;
+          stack.data_offset = kind == 1 ? 3 : 5;
+          void'(build(stack));
+          for (int len = l4 - 2; len <= l4 + 21 && len < 128; len++) begin
+            item_t item;
+            bit fits;
+            item = header_item(7'(len), 8'($urandom_range(3)));
+            case (kind)
+              0: fits = len >= l4;
+              1: fits = len >= l4 + 12;
+              default: fits = len >= l4 + 19;
+            endcase
+            item.spec_value.kind[7:6] = kind == 0 && fits ? 2'd3 : kind == 2 && fits ? 2'd1 : 2'd0;
+            item.spec_mask.kind[7:6] = 2'b11;
+            item = expect_status_bit(item, 8, !fits);
+            item = expect_status_bit(item, 12, kind == 1 && fits);
+            send(item);
+          end
+        end
+      end
+      drain();
+
+      // fragment offsets at every L3 position
+      for (int depth = 0; depth < 6; depth++) begin
+        for (int variant = 0; variant < 3; variant++) begin
+          stack = plain_stack(depth > 2 ? 2 : depth, depth > 2 ? depth - 2 : 0, L3_IPV4, PROTOCOL_UDP);
+          stack.more_fragments = variant == 2;
+          stack.fragment_offset = variant == 0 ? 32'h100 << $urandom_range(4) : variant == 1 ? $urandom_range(255, 1) : 0;
+          void'(build(stack));
+          begin
+            item_t item;
+            item = header_item(7'd127, 8'($urandom_range(3)));
+            item = expect_status_bit(item, 11, 1'b1);
+            item.spec_value.kind[7:6] = variant == 2 ? 2'd2 : 2'd0;
+            item.spec_mask.kind[7:6] = 2'b11;
+            send(item);
+          end
+        end
+      end
+      drain();
+
       // random stacks back to back
       for (int index = 0; index < 600; index++) begin
         send(random_header(ports[$urandom_range(3)]));
@@ -1074,6 +1144,18 @@ module eumeces_prs_tb;
       drain();
       foreach (profile_hits[profile])
         if (profile_hits[profile] == 0) fail($sformatf("profile %0d was never selected", profile));
+
+      // every rule wins for its own port, with random base and insert masks over varied digests
+      for (int round = 0; round < 3; round++) begin
+        for (int rule = 0; rule < 16; rule++)
+          write_rule(rule, rule_first(port_value(8'(100 + rule)), 6'($urandom), 6'($urandom)),
+                     rule_second(1'b1, PORT_CARE));
+        for (int index = 0; index < 400; index++) begin
+          send(profile_header(8'(100 + index % 17)));
+          if (stream.size() > 16) @(posedge clk_core);
+        end
+        drain();
+      end
     endtask
 
     // register access
@@ -1179,6 +1261,24 @@ module eumeces_prs_tb;
       wait_cycles(LATENCY + 2);
     endtask
 
+    // a staged first word changes no header
+    task stage_rule(bit [11:0] address, bit [31:0] first);
+      bit [31:0] rdata;
+      bit acked;
+      model.write(address, first);
+      previous.write(address, first);
+      reg_access(1'b1, address, first, rdata, acked, 20);
+    endtask
+
+    task commit_rule(bit [11:0] address, bit [31:0] second);
+      bit [31:0] rdata;
+      bit acked;
+      open_update(address, second);
+      reg_access(1'b1, address, second, rdata, acked, 20);
+      close_update(address, second);
+      wait_cycles(LATENCY + 2);
+    endtask
+
     task run_contention();
       bit [31:0] rdata;
       bit acked;
@@ -1249,55 +1349,30 @@ module eumeces_prs_tb;
       // rule rewrites under full traffic; a half old, half new rule would give a third profile
       feed_ports = '{8'd5, 8'd9, 8'd1, 8'd2};
       for (int round = 0; round < 8; round++) begin
-        bit [31:0] first;
-        bit [31:0] second;
         if (round[0]) begin
-          first = rule_first({8'h51, 8'd9, 4'h0}, 6'd40, 6'h30);
-          second = rule_second(1'b1, {8'hFF, 8'hFF, 4'h0});
+          stage_rule(12'h408, rule_first({8'h51, 8'd9, 4'h0}, 6'd40, 6'h30));
+          commit_rule(12'h409, rule_second(1'b1, {8'hFF, 8'hFF, 4'h0}));
         end else begin
-          first = rule_first(port_value(8'd5), 6'(20 + round), 6'h00);
-          second = rule_second(1'b1, PORT_CARE);
+          stage_rule(12'h408, rule_first(port_value(8'd5), 6'(20 + round), 6'h00));
+          commit_rule(12'h409, rule_second(1'b1, PORT_CARE));
         end
-        model.write(12'h408, first);
-        previous.write(12'h408, first);
-        reg_access(1'b1, 12'h408, first, rdata, acked, 20);
-        open_update(12'h409, second);
-        reg_access(1'b1, 12'h409, second, rdata, acked, 20);
-        close_update(12'h409, second);
-        wait_cycles(LATENCY + 2);
       end
 
       // a second word alone keeps the rule's first word
-      for (int round = 0; round < 3; round++) begin
-        bit [31:0] second;
-        second = rule_second(1'b1, round == 1 ? {8'hC0, 8'hFF, 4'h0} : PORT_CARE);
-        open_update(12'h409, second);
-        reg_access(1'b1, 12'h409, second, rdata, acked, 20);
-        close_update(12'h409, second);
-        wait_cycles(LATENCY + 2);
-      end
+      for (int round = 0; round < 3; round++)
+        commit_rule(12'h409, rule_second(1'b1, round == 1 ? {8'hC0, 8'hFF, 4'h0} : PORT_CARE));
 
-      // a staged word for another rule is not committed by this rule's second word
-      model.write(12'h40C, rule_first(port_value(8'd2), 6'd50, 6'h00));
-      previous.write(12'h40C, rule_first(port_value(8'd2), 6'd50, 6'h00));
-      reg_access(1'b1, 12'h40C, rule_first(port_value(8'd2), 6'd50, 6'h00), rdata, acked, 20);
-      open_update(12'h409, rule_second(1'b1, PORT_CARE));
-      reg_access(1'b1, 12'h409, model.read(12'h409), rdata, acked, 20);
-      close_update(12'h409, model.read(12'h409));
-      wait_cycles(LATENCY + 2);
+      // a word staged for another rule is not committed by this rule's second word, and its tag is cleared
+      stage_rule(12'h40C, rule_first(port_value(8'd2), 6'd50, 6'h00));
+      commit_rule(12'h409, rule_second(1'b1, PORT_CARE));
       check_reg(12'h408, 20);
+      commit_rule(12'h40D, rule_second(1'b1, PORT_CARE));
+      check_reg(12'h40C, 20);
 
       // the later of two staged first words is the one committed
-      model.write(12'h40C, rule_first(port_value(8'd1), 6'd51, 6'h00));
-      previous.write(12'h40C, rule_first(port_value(8'd1), 6'd51, 6'h00));
-      reg_access(1'b1, 12'h40C, rule_first(port_value(8'd1), 6'd51, 6'h00), rdata, acked, 20);
-      model.write(12'h40C, rule_first(port_value(8'd2), 6'd52, 6'h00));
-      previous.write(12'h40C, rule_first(port_value(8'd2), 6'd52, 6'h00));
-      reg_access(1'b1, 12'h40C, rule_first(port_value(8'd2), 6'd52, 6'h00), rdata, acked, 20);
-      open_update(12'h40D, rule_second(1'b1, PORT_CARE));
-      reg_access(1'b1, 12'h40D, model.read(12'h40D), rdata, acked, 20);
-      close_update(12'h40D, model.read(12'h40D));
-      wait_cycles(LATENCY + 2);
+      stage_rule(12'h40C, rule_first(port_value(8'd1), 6'd51, 6'h00));
+      stage_rule(12'h40C, rule_first(port_value(8'd2), 6'd52, 6'h00));
+      commit_rule(12'h40D, rule_second(1'b1, PORT_CARE));
       check_reg(12'h40C, 20);
       stop_feed();
     endtask
@@ -1353,6 +1428,30 @@ module eumeces_prs_tb;
         if (stream.size() > 16) @(posedge clk_core);
       end
       drain();
+
+      // every extractor at every byte index: profile p puts extractor e at offset 2p + e + shift
+      for (int profile = 0; profile < 64; profile++)
+        for (int table_index = 0; table_index < 6; table_index++)
+          write_reg(layout_address(table_index, profile), layout_word(1 + (4 * table_index) % N_EXT,
+                    1 + (4 * table_index + 1) % N_EXT, 1 + (4 * table_index + 2) % N_EXT,
+                    1 + (4 * table_index + 3) % N_EXT));
+      for (int shift = 0; shift < 2; shift++) begin
+        for (int extractor = 0; extractor < N_EXT; extractor++)
+          for (int profile = 0; profile < 64; profile++)
+            write_reg(template_address(extractor, profile),
+                      template_word(1'b1, 0, (2 * profile + extractor + shift) % 128, 16'hFFFF));
+        for (int group = 0; group < 4; group++) begin
+          for (int port = 0; port < 16; port++)
+            write_rule(port, rule_first(port_value(8'(port)), 6'(16 * group + port), 6'h00),
+                       rule_second(1'b1, PORT_CARE));
+          for (int index = 0; index < 128; index++) begin
+            void'(build(random_stack()));
+            send(header_item(7'd127, 8'(index % 16)));
+            if (stream.size() > 16) @(posedge clk_core);
+          end
+          drain();
+        end
+      end
     endtask
 
     // core reset in mid-traffic
@@ -1479,11 +1578,7 @@ module eumeces_prs_tb;
                        release_cycle));
       model.write(12'h40C, data);
       previous.write(12'h40C, data);
-      data = rule_second(1'b1, PORT_CARE);
-      open_update(12'h40D, data);
-      reg_access(1'b1, 12'h40D, data, rdata, acked, 20);
-      close_update(12'h40D, data);
-      wait_cycles(LATENCY + 2);
+      commit_rule(12'h40D, rule_second(1'b1, PORT_CARE));
       stop_feed();
       check_reg(12'h40C);
       check_reg(12'h40D);
