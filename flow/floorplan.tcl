@@ -283,8 +283,8 @@ proc centred {slots count centre} {
   return [lrange $slots $best [expr {$best + $count - 1}]]
 }
 
-# pins are given on the die edge and pulled in to their centre, which is told
-# once a pin
+# each pin is given on the die edge and moved in by half its length, which
+# the pin placer would report for every pin
 suppress_message PPL 70
 
 proc place_row {ports layer edge positions} {

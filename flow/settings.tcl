@@ -88,7 +88,8 @@ set cut_pitch {M6 0.078 M8 0.114}
 # placement
 set place_threads 8
 set place_density 0.60
-set signal_layers M1-M7
+# M1 stays inside the cells, as in the platform; M8 and M9 carry power only
+set signal_layers M2-M7
 set clock_layers M4-M7
 
 # scan
