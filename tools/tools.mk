@@ -66,6 +66,10 @@ $(PLACED_CHECKS_DIR)/%.pass: $(PLACED_DB) $(MACRO_LIBS) FORCE
 EQUIV_DIR := $(BUILD)/eqcheck
 EQUIV_NETLIST ?= $(BUILD)/$(PLACED_STAGE)/$(PLACED_STAGE).v
 EQUIV_WALL ?= 1800
+EQUIV_STEP := eqcheck
+
+.PHONY: eqcheck
+eqcheck: $(EQUIV_DIR)/pass
 
 $(EQUIV_DIR)/inputs.sha: tools/eqcheck_job.tcl $(RTL) $(EQUIV_NETLIST) $(SYNTH_DIR)/netlist.v $(MACRO_LIBS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(SYNTH) --version; $(EQUIV) --version)
