@@ -17,7 +17,7 @@ PLACED_STAGE ?= place_opt
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-units eqcheck bench early ci signoff FORCE
+.PHONY: all synth synth-units bench early ci signoff FORCE
 FORCE:
 
 # stage stamps
@@ -49,8 +49,6 @@ synth: $(SYNTH_DIR)/netlist.v
 
 synth-units: $(UNITS_DIR)/cells_by_unit.txt
 
-eqcheck: $(EQUIV_DIR)/pass
-
 bench:
 	$(call signoff_run) --only lock,design,bench
 
@@ -64,7 +62,7 @@ signoff: $(SYNTH_DIR)/netlist.v $(BUILD)/final/final.def $(BUILD)/final/final.gd
 # ci
 # steps run in order and stop at the first failure, since later ones read
 # what earlier ones build
-CI_STEPS ?= bench $(PLACED_STAGE) placed-checks eqcheck early $(FLOORPLAN_CHECK)
+CI_STEPS ?= bench $(PLACED_STAGE) placed-checks $(EQUIV_STEP) early $(FLOORPLAN_CHECK)
 
 ci:
 	@passed=0; failed=0; left="$(CI_STEPS)"; \
