@@ -33,6 +33,7 @@ include tools/tools.mk
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 endif
+-include flow/route.mk
 -include tools/sim.mk
 
 # macro views
@@ -49,8 +50,8 @@ synth: $(SYNTH_DIR)/netlist.v
 
 synth-units: $(UNITS_DIR)/cells_by_unit.txt
 
-bench:
-	$(call signoff_run) --only lock,design,bench
+bench: $(MACRO_LIBS)
+	$(call signoff_run) --only lock,design,bench,coverage,mutants
 
 early: $(PLACED_DEF) $(MACRO_LIBS)
 	$(call signoff_run,.early) --early $(PLACED_DEF)
@@ -62,7 +63,7 @@ signoff: $(SYNTH_DIR)/netlist.v $(BUILD)/final/final.def $(BUILD)/final/final.gd
 # ci
 # steps run in order and stop at the first failure, since later ones read
 # what earlier ones build
-CI_STEPS ?= bench $(PLACED_STAGE) placed-checks $(EQUIV_STEP) early $(FLOORPLAN_CHECK)
+CI_STEPS ?= bench reset-check $(PLACED_STAGE) placed-checks $(EQUIV_STEP) early $(FLOORPLAN_CHECK) scan-check
 
 ci:
 	@passed=0; failed=0; left="$(CI_STEPS)"; \
