@@ -1117,6 +1117,8 @@ module eumeces_prs_tb;
     endfunction
 
     task run_profiles();
+      bit [5:0] bases [16];
+      bit [5:0] inserts [16];
       bit [7:0] high_ports[$];
       item_t item;
       prs_key_t key;
@@ -1145,11 +1147,15 @@ module eumeces_prs_tb;
       foreach (profile_hits[profile])
         if (profile_hits[profile] == 0) fail($sformatf("profile %0d was never selected", profile));
 
-      // every rule wins for its own port, with random base and insert masks over varied digests
-      for (int round = 0; round < 3; round++) begin
+      // every rule wins for its own port, and every bit meets each pair of base and insert values
+      for (int rule = 0; rule < 16; rule++) begin
+        bases[rule] = 6'($urandom);
+        inserts[rule] = 6'($urandom);
+      end
+      for (int round = 0; round < 4; round++) begin
         for (int rule = 0; rule < 16; rule++)
-          write_rule(rule, rule_first(port_value(8'(100 + rule)), 6'($urandom), 6'($urandom)),
-                     rule_second(1'b1, PORT_CARE));
+          write_rule(rule, rule_first(port_value(8'(100 + rule)), round[0] ? ~bases[rule] : bases[rule],
+                                      round[1] ? ~inserts[rule] : inserts[rule]), rule_second(1'b1, PORT_CARE));
         for (int index = 0; index < 400; index++) begin
           send(profile_header(8'(100 + index % 17)));
           if (stream.size() > 16) @(posedge clk_core);
