@@ -16,7 +16,7 @@ set target_keepout {size 20.0 x 0.35 y 0.60}
 set keepout_tolerance 0.01
 set target_header {M4 {count 520 pitch 0.096} M6 {count 520 pitch 0.128}}
 set target_sides {hdr_ west key_ east reg_ south clk_ south rst_ south scan_ north}
-set target_chains {clk_core 39 clk_reg 1}
+set target_chains {clk_core 40 clk_reg 1}
 set target_chain_limit 400
 set slvt_limit 25.0
 set top_signal_layer 7

@@ -35,7 +35,7 @@ module reset_x_tb;
   wire [55:0] key_offsets;
   wire reg_ack;
   wire [31:0] reg_rdata;
-  wire [39:0] scan_out;
+  wire [40:0] scan_out;
 
   // clocks
   // clk_reg starts off phase, so that its edges do not meet those of clk_core

@@ -49,10 +49,10 @@ set_output_delay {*}$reg_edge -max 2500 $reg_outputs
 set_output_delay {*}$reg_edge -min 0 $reg_outputs
 
 # scan ports, north edge
-# chain 39 is the clk_reg chain, and every scan port takes 40% of its clock
+# chain 40 is the clk_reg chain, and every scan port takes 40% of its clock
 set core_scan_inputs [get_ports scan_en]
 set core_scan_outputs {}
-for {set chain 0} {$chain < 39} {incr chain} {
+for {set chain 0} {$chain < 40} {incr chain} {
     lappend core_scan_inputs [get_ports scan_in\[$chain\]]
     lappend core_scan_outputs [get_ports scan_out\[$chain\]]
 }
@@ -60,10 +60,10 @@ set_input_delay {*}$core_edge -max [expr {0.4 * 833}] $core_scan_inputs
 set_input_delay {*}$core_edge -min 0 $core_scan_inputs
 set_output_delay {*}$core_edge -max [expr {0.4 * 833}] $core_scan_outputs
 set_output_delay {*}$core_edge -min 0 $core_scan_outputs
-set_input_delay {*}$reg_edge -max [expr {0.4 * 5000}] [get_ports scan_in[39]]
-set_input_delay {*}$reg_edge -min 0 [get_ports scan_in[39]]
-set_output_delay {*}$reg_edge -max [expr {0.4 * 5000}] [get_ports scan_out[39]]
-set_output_delay {*}$reg_edge -min 0 [get_ports scan_out[39]]
+set_input_delay {*}$reg_edge -max [expr {0.4 * 5000}] [get_ports scan_in[40]]
+set_input_delay {*}$reg_edge -min 0 [get_ports scan_in[40]]
+set_output_delay {*}$reg_edge -max [expr {0.4 * 5000}] [get_ports scan_out[40]]
+set_output_delay {*}$reg_edge -min 0 [get_ports scan_out[40]]
 
 # resets
 set core_reset_sync [get_pins u_control.u_core_reset_sync.stage1*/D]

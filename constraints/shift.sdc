@@ -33,15 +33,15 @@ set core_edge [at_mean_arrival clk_core]
 set reg_edge [at_mean_arrival clk_reg]
 
 # port budgets
-# in shift every port takes 40% of its clock, and chain 39 is the clk_reg chain
+# in shift every port takes 40% of its clock, and chain 40 is the clk_reg chain
 set core_inputs [get_ports {hdr_* scan_en}]
 set core_outputs [get_ports key_*]
-for {set chain 0} {$chain < 39} {incr chain} {
+for {set chain 0} {$chain < 40} {incr chain} {
     lappend core_inputs [get_ports scan_in\[$chain\]]
     lappend core_outputs [get_ports scan_out\[$chain\]]
 }
-set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[39]}]
-set reg_outputs [get_ports {reg_ack reg_rdata[*] scan_out[39]}]
+set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[40]}]
+set reg_outputs [get_ports {reg_ack reg_rdata[*] scan_out[40]}]
 set_input_delay {*}$core_edge -max 4000 $core_inputs
 set_input_delay {*}$core_edge -min 0 $core_inputs
 set_output_delay {*}$core_edge -max 4000 $core_outputs

@@ -144,13 +144,13 @@ Ports
      - scan shift enable
    * - ``scan_in``
      - in
-     - 40
+     - 41
      - north
      -
-     - scan chain inputs (39 chains on ``clk_core``, 1 on ``clk_reg``)
+     - scan chain inputs (40 chains on ``clk_core``, chain 40 on ``clk_reg``)
    * - ``scan_out``
      - out
-     - 40
+     - 41
      - north
      -
      - scan chain outputs, low until the chains are stitched

@@ -448,8 +448,11 @@ Scan
 ----
 
 Every flop is a scan flop without an asynchronous reset. The chains stay inside one clock and
-are ordered by placement. No chain holds more than 400 flops, and no chain ends on the first
-stage of a synchronizer. ``scan_en`` drives the test enable of every clock gate, so shift
+are ordered by placement, and no chain ends on the first stage of a synchronizer. No chain
+may hold more than 400 flops, and the count was set at trial synthesis to leave 10% of that
+spare. The first full synthesis has 14,354 flops, of which about 14,270 are on ``clk_core``.
+At 39 core chains that is 366 flops a chain, above the 360 that keeps the margin, so there
+are 41 chains: 40 on ``clk_core`` (about 357 flops each) and chain 40 on ``clk_reg``. ``scan_en`` drives the test enable of every clock gate, so shift
 clocks every flop. The scan ports stand in the RTL with ``scan_out`` tied low, and the chains
 are stitched after placement. In the ``shift`` mode both clocks run at 10 ns with ``scan_en``
 held high.

@@ -94,7 +94,7 @@ set clock_layers M4-M7
 
 # scan
 set scan_en_port scan_en
-set scan_chains {clk_core 39 clk_reg 1}
+set scan_chains {clk_core 40 clk_reg 1}
 set chain_limit 400
 
 # repair

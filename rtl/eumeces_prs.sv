@@ -1,6 +1,6 @@
 module eumeces_prs #(
   parameter int N_EXT = 6,
-  parameter int SCAN_CHAINS = 40
+  parameter int SCAN_CHAINS = 41
 ) (
   input  logic                   clk_core,
   input  logic                   clk_reg,

@@ -53,3 +53,143 @@ scheme = "other"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["shift"]
 reason = "in scan shift the tester holds both resets inactive, and the synchronizer flops only shift as chain members"
+
+# feed points: M9 under the 16 um pad of each feeding bump, the sense bump at (60, 60)
+# excluded; written by the grid stage (flow/pdn.tcl) as grid/power_sources.toml
+[power]
+sources.VDD = [
+  ["M9", 24.080, 14.000],
+  ["M9", 24.080, 18.000],
+  ["M9", 24.080, 22.000],
+  ["M9", 24.080, 26.000],
+  ["M9", 19.080, 14.000],
+  ["M9", 19.080, 18.000],
+  ["M9", 19.080, 22.000],
+  ["M9", 19.080, 26.000],
+  ["M9", 14.080, 14.000],
+  ["M9", 14.080, 18.000],
+  ["M9", 14.080, 22.000],
+  ["M9", 14.080, 26.000],
+  ["M9", 24.080, 94.000],
+  ["M9", 24.080, 98.000],
+  ["M9", 24.080, 102.000],
+  ["M9", 24.080, 106.000],
+  ["M9", 19.080, 94.000],
+  ["M9", 19.080, 98.000],
+  ["M9", 19.080, 102.000],
+  ["M9", 19.080, 106.000],
+  ["M9", 14.080, 94.000],
+  ["M9", 14.080, 98.000],
+  ["M9", 14.080, 102.000],
+  ["M9", 14.080, 106.000],
+  ["M9", 104.080, 14.000],
+  ["M9", 104.080, 18.000],
+  ["M9", 104.080, 22.000],
+  ["M9", 104.080, 26.000],
+  ["M9", 99.080, 14.000],
+  ["M9", 99.080, 18.000],
+  ["M9", 99.080, 22.000],
+  ["M9", 99.080, 26.000],
+  ["M9", 94.080, 14.000],
+  ["M9", 94.080, 18.000],
+  ["M9", 94.080, 22.000],
+  ["M9", 94.080, 26.000],
+  ["M9", 104.080, 94.000],
+  ["M9", 104.080, 98.000],
+  ["M9", 104.080, 102.000],
+  ["M9", 104.080, 106.000],
+  ["M9", 99.080, 94.000],
+  ["M9", 99.080, 98.000],
+  ["M9", 99.080, 102.000],
+  ["M9", 99.080, 106.000],
+  ["M9", 94.080, 94.000],
+  ["M9", 94.080, 98.000],
+  ["M9", 94.080, 102.000],
+  ["M9", 94.080, 106.000],
+  ["M9", 144.080, 54.000],
+  ["M9", 144.080, 58.000],
+  ["M9", 144.080, 62.000],
+  ["M9", 144.080, 66.000],
+  ["M9", 139.080, 54.000],
+  ["M9", 139.080, 58.000],
+  ["M9", 139.080, 62.000],
+  ["M9", 139.080, 66.000],
+  ["M9", 134.080, 54.000],
+  ["M9", 134.080, 58.000],
+  ["M9", 134.080, 62.000],
+  ["M9", 134.080, 66.000]
+]
+sources.VSS = [
+  ["M9", 26.580, 54.000],
+  ["M9", 26.580, 58.000],
+  ["M9", 26.580, 62.000],
+  ["M9", 26.580, 66.000],
+  ["M9", 21.580, 54.000],
+  ["M9", 21.580, 58.000],
+  ["M9", 21.580, 62.000],
+  ["M9", 21.580, 66.000],
+  ["M9", 16.580, 54.000],
+  ["M9", 16.580, 58.000],
+  ["M9", 16.580, 62.000],
+  ["M9", 16.580, 66.000],
+  ["M9", 66.580, 14.000],
+  ["M9", 66.580, 18.000],
+  ["M9", 66.580, 22.000],
+  ["M9", 66.580, 26.000],
+  ["M9", 61.580, 14.000],
+  ["M9", 61.580, 18.000],
+  ["M9", 61.580, 22.000],
+  ["M9", 61.580, 26.000],
+  ["M9", 56.580, 14.000],
+  ["M9", 56.580, 18.000],
+  ["M9", 56.580, 22.000],
+  ["M9", 56.580, 26.000],
+  ["M9", 66.580, 94.000],
+  ["M9", 66.580, 98.000],
+  ["M9", 66.580, 102.000],
+  ["M9", 66.580, 106.000],
+  ["M9", 61.580, 94.000],
+  ["M9", 61.580, 98.000],
+  ["M9", 61.580, 102.000],
+  ["M9", 61.580, 106.000],
+  ["M9", 56.580, 94.000],
+  ["M9", 56.580, 98.000],
+  ["M9", 56.580, 102.000],
+  ["M9", 56.580, 106.000],
+  ["M9", 106.580, 54.000],
+  ["M9", 106.580, 58.000],
+  ["M9", 106.580, 62.000],
+  ["M9", 106.580, 66.000],
+  ["M9", 101.580, 54.000],
+  ["M9", 101.580, 58.000],
+  ["M9", 101.580, 62.000],
+  ["M9", 101.580, 66.000],
+  ["M9", 96.580, 54.000],
+  ["M9", 96.580, 58.000],
+  ["M9", 96.580, 62.000],
+  ["M9", 96.580, 66.000],
+  ["M9", 146.580, 14.000],
+  ["M9", 146.580, 18.000],
+  ["M9", 146.580, 22.000],
+  ["M9", 146.580, 26.000],
+  ["M9", 141.580, 14.000],
+  ["M9", 141.580, 18.000],
+  ["M9", 141.580, 22.000],
+  ["M9", 141.580, 26.000],
+  ["M9", 136.580, 14.000],
+  ["M9", 136.580, 18.000],
+  ["M9", 136.580, 22.000],
+  ["M9", 136.580, 26.000],
+  ["M9", 146.580, 94.000],
+  ["M9", 146.580, 98.000],
+  ["M9", 146.580, 102.000],
+  ["M9", 146.580, 106.000],
+  ["M9", 141.580, 94.000],
+  ["M9", 141.580, 98.000],
+  ["M9", 141.580, 102.000],
+  ["M9", 141.580, 106.000],
+  ["M9", 136.580, 94.000],
+  ["M9", 136.580, 98.000],
+  ["M9", 136.580, 102.000],
+  ["M9", 136.580, 106.000]
+]
