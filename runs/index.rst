@@ -1,0 +1,79 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the SS corner with the
+functional constraints, 5% derates and 25 ps of uncertainty, from the flow's own timer unless
+the row says sign-off. Area is standard-cell area without the macros (897 um2). Records of the
+runs are listed below the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - instances
+   * - :doc:`first-synthesis`
+     - 460940b
+     - synthesis
+     - +3 (estimate)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 7,083
+     - 43,497 cells
+   * - :doc:`first-placement` (timing off)
+     - 5ea59cf
+     - placement repair
+     - +43
+     - 0
+     - not timed
+     - not routed
+     - n/a
+     - 8,354
+     - 45,910
+   * - :doc:`first-placement` (timing on)
+     - c5a12c1
+     - placement repair
+     - +76
+     - 0
+     - not timed
+     - not routed
+     - n/a
+     - 8,410
+     - 46,485
+   * - :doc:`ir-estimate`
+     - 1cd6728
+     - IR estimate at placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11.7 mV VDD, 9.7 mV VSS
+   * - :doc:`scan-chains`
+     - 1f2498e
+     - placement repair
+     - +76
+     - 0
+     - not timed
+     - not routed
+     - n/a
+     - 8,416
+     - 46,943
+
+.. toctree::
+   :hidden:
+
+   first-synthesis
+   first-placement
+   ir-estimate
+   scan-chains
