@@ -1,0 +1,201 @@
+source flow/settings.tcl
+source flow/settings_route.tcl
+source flow/figures.tcl
+set stage_dir $build_dir/cts
+file mkdir $stage_dir
+
+# slow corner for setup, fast corner for hold
+define_corners SS FF
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty -corner SS $lib
+}
+foreach lib [concat $fast_libs $macro_libs] {
+  read_liberty -corner FF $lib
+}
+read_db $build_dir/place_opt/place_opt.odb
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use
+unset_dont_use $hold_cells
+set_thread_count $other_threads
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# port buffers
+buffer_ports -inputs -buffer_cell $input_buffer
+buffer_ports -outputs -buffer_cell $output_buffer
+detailed_placement
+
+# clock trees
+# the macros leave the tree while it is built, since the builder would put
+# them on a short branch of their own and clock them far ahead of the flops
+set block [ord::get_db_block]
+set macro_clock_ports {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm $macro_clock_pin]
+  set port [lindex [[$pin getNet] getBTerms] 0]
+  if {$port eq ""} {
+    error "cts: [$inst getName] $macro_clock_pin is not on a clock port"
+  }
+  dict set macro_clock_ports $inst [$port getName]
+  $pin disconnect
+}
+
+set cts_args [list -buf_list $clock_buffers -root_buf $clock_root_buffer]
+run_hook cts_options
+clock_tree_synthesis {*}$cts_args
+
+# free clock nets
+# nets reached from a clock port through tree buffers alone, never through a
+# clock gate
+proc free_clock_nets {block port} {
+  set nets {}
+  set queue [list [[$block findBTerm $port] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# port delays after the tree
+# the constraints place every port delay at the mean clock arrival, which
+# exists only now
+set ::clock_tree_built 1
+source $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# mid arrival of a rising clock edge at a pin, slow corner
+proc clock_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene SS -digits 3 $pin]
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return ""
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# macros onto the register tree
+# each macro gets a clock buffer of its own, fed from the sink of a free net
+# near it whose arrival brings the macro in a little ahead of the mean of the
+# flops; the lead takes most of the 50 ps of hold that every macro input asks
+# for, and the read paths out of the macros gain it too. The buffer stands
+# beside that sink, so the tree itself carries no long stub
+set dbu [$block getDbUnitsPerMicron]
+foreach port [lsort -unique [dict values $macro_clock_ports]] {
+  dict set free_nets $port [free_clock_nets $block $port]
+  dict set target $port [expr {[mean_clock_arrival $port SS] - $macro_clock_lead}]
+}
+foreach {inst port} $macro_clock_ports {
+  set box [[$inst findITerm $macro_clock_pin] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach net [dict get $free_nets $port] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+      if {$distance > $macro_clock_reach} continue
+      set arrival [clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+      if {$arrival eq ""} continue
+      set cost [expr {abs($arrival + $macro_buffer_delay + $macro_wire_delay * $distance \
+        - [dict get $target $port])}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $net $x $y]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no free clock net of $port within $macro_clock_reach um of [$inst getName]"
+  }
+  dict set macro_feeds $inst [lrange $best 1 end]
+}
+foreach {inst feed} $macro_feeds {
+  lassign $feed net x y
+  set pin [$inst findITerm $macro_clock_pin]
+  $pin connect $net
+  set name [string map {. _ \\ {} [ _ ] _} [$inst getName]]_clock
+  insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins [$inst getName]/$macro_clock_pin] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name $name -net_name $name
+}
+
+# late macros climb the tree
+# the first choice goes by estimates of buffer and wire delay, so a macro
+# that still comes late moves its buffer's input one level up, a level at a
+# time
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+for {set round 0} {$round < $macro_clock_rounds} {incr round} {
+  estimate_parasitics -placement
+  set moved 0
+  foreach {inst port} $macro_clock_ports {
+    set pin [$inst findITerm $macro_clock_pin]
+    set late [expr {[clock_arrival [get_pins [$inst getName]/$macro_clock_pin]] - [dict get $target $port]}]
+    if {$late < $macro_clock_tolerance} continue
+    set buffer [[driver_of [$pin getNet]] getInst]
+    set input [lindex [lmap iterm [$buffer getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }] 0]
+    set feeder [driver_of [$input getNet]]
+    if {$feeder eq ""} continue
+    set parent ""
+    foreach iterm [[$feeder getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set parent [$iterm getNet]
+      }
+    }
+    if {$parent eq "" || $parent eq "NULL"} continue
+    $input disconnect
+    $input connect $parent
+    dict set macro_feeds $inst [lreplace [dict get $macro_feeds $inst] 0 0 $parent]
+    incr moved
+  }
+  if {!$moved} break
+}
+estimate_parasitics -placement
+foreach {inst port} $macro_clock_ports {
+  puts [format "cts: %s from %s at %.1f ps, target %.1f ps" [$inst getName] \
+    [[lindex [dict get $macro_feeds $inst] 0] getName] \
+    [clock_arrival [get_pins [$inst getName]/$macro_clock_pin]] [dict get $target $port]]
+}
+
+# timing repair at both corners
+report_clock_skew > $stage_dir/skew_before_repair.rpt
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+report_clock_skew > $stage_dir/skew.rpt
+report_clock_latency > $stage_dir/latency.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $stage_dir/setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $stage_dir/hold.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+layout_figures $stage_dir/figures.txt
+
+write_db $stage_dir/cts.odb
+write_def $stage_dir/cts.def
