@@ -109,7 +109,6 @@ module eumeces_prs_tb;
   wire [55:0] key_offsets;
   wire reg_ack;
   wire [31:0] reg_rdata;
-  wire [39:0] scan_out;
 
   eumeces_prs dut (
     .clk_core    (clk_core),
@@ -133,8 +132,8 @@ module eumeces_prs_tb;
     .reg_ack     (reg_ack),
     .reg_rdata   (reg_rdata),
     .scan_en     (1'b0),
-    .scan_in     (40'b0),
-    .scan_out    (scan_out)
+    .scan_in     ('0),
+    .scan_out    ()
   );
 
   prs_model model;
@@ -356,6 +355,7 @@ module eumeces_prs_tb;
   bit port_check_on = 1'b0;
   int ack_cycle = -1;
   int reg_accesses = 0;
+  int late_ack_falls = 0;
   int reg_cycle = 0;
   int port_quiet_until = 0;
 
@@ -387,7 +387,7 @@ module eumeces_prs_tb;
     endfunction
 
     task reg_access(input bit write, input bit [11:0] address, input bit [31:0] data, output bit [31:0] rdata,
-                    output bit acked, input int limit = 60);
+                    output bit acked, input int limit = 60, input int hold = -1);
       int waited;
       int aborts;
       string kind;
@@ -423,27 +423,40 @@ module eumeces_prs_tb;
       ack_cycle = cycle;
       rdata = reg_rdata;
       if (write && rdata !== '0) fail($sformatf("reg_rdata is %h during the acknowledge of a write", rdata));
-      reg_req = 1'b0;
-      reg_write = 1'($urandom);
-      reg_addr = 12'($urandom);
-      reg_wdata = $urandom;
-      waited = 0;
-      forever begin
+
+      // the request may stay high for a while after the acknowledge
+      if (hold < 0) hold = $urandom_range(3);
+      repeat (hold) begin
         @(negedge clk_reg);
         if (abort_count != aborts) begin
           master_idle = 1'b1;
           return;
         end
-        if (reg_ack !== 1'b1) break;
+        if (reg_ack !== 1'b1) fail($sformatf("reg_ack is %b while the request is still high", reg_ack));
         if (reg_rdata !== rdata) fail($sformatf("reg_rdata changed from %h to %h while reg_ack was high", rdata,
                                                 reg_rdata));
-        waited++;
-        if (waited > limit) begin
-          fail($sformatf("reg_ack stayed high for %0d clk_reg cycles after the request fell", limit));
-          break;
-        end
       end
-      if (reg_ack !== 1'b0) fail($sformatf("reg_ack is %b after the request fell", reg_ack));
+
+      reg_req = 1'b0;
+      reg_write = 1'($urandom);
+      reg_addr = 12'($urandom);
+      reg_wdata = $urandom;
+      @(negedge clk_reg);
+      if (abort_count != aborts) begin
+        master_idle = 1'b1;
+        return;
+      end
+      // a late fall is reported once and counted, so that the run still checks everything else
+      if (reg_ack !== 1'b0) begin
+        late_ack_falls++;
+        if (late_ack_falls == 1) fail($sformatf("reg_ack is %b one clk_reg edge after the request fell", reg_ack));
+        waited = 0;
+        while (reg_ack !== 1'b0 && waited < limit) begin
+          @(negedge clk_reg);
+          waited++;
+        end
+        if (reg_ack !== 1'b0) fail($sformatf("reg_ack stayed high for %0d clk_reg cycles after the request fell", limit));
+      end
       master_idle = 1'b1;
     endtask
 
@@ -1630,10 +1643,11 @@ module eumeces_prs_tb;
         old_data = model.read(address);
         data = address == 12'h41F ? rule_second(round[2], PORT_CARE) : $urandom;
         feed_gap_percent = round < 8 ? 0 : 3;
+        // a long hold lets the reset meet a high reg_ack
         fork
-          reg_access(round % 4 < 2, address, data, rdata, acked, 400);
+          reg_access(round % 4 < 2, address, data, rdata, acked, 400, 12);
         join_none
-        repeat (1 + round % 6) @(negedge clk_reg);
+        repeat (1 + round % 6 + 2 * round[3]) @(negedge clk_reg);
         // the requester is reset with the port, and the internal reset acts at the third edge
         rst_reg_n = 1'b0;
         reg_req = 1'b0;
@@ -1847,6 +1861,8 @@ module eumeces_prs_tb;
     endcase
     bench.drain();
     if (headers_taken == 0 && test_name != "registers") fail("no header was sent");
+    if (late_ack_falls > 0) fail($sformatf("%0d of %0d accesses saw reg_ack high one clk_reg edge after the request fell",
+                                           late_ack_falls, reg_accesses));
     $display("%s: %0d headers, %0d keys checked, %0d register accesses, %0d cycles", test_name, headers_taken,
              keys_seen, reg_accesses, cycle);
     finish_bench();
