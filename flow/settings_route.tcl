@@ -45,14 +45,21 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 
 # routing
 set route_threads 8
-set route_layer_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
-set route_hold_margin 8
+# M6 is the only horizontal layer over the keep-out, and it overflowed along
+# the keep-out's east edge even at 5% in reserve, so it keeps none
+set route_layer_adjustment {M2 0.25 M3 0.25 M4 0.20 M5 0.20 M6 0.0 M7 0.15}
+set route_setup_margin 5
+set route_hold_margin 5
 set route_end_iterations 64
+set route_congestion_iterations 100
 
 # finishing
-set filler_masters {
-  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# each flavour's own, since a gap is filled to match the implant beside it
+set filler_masters {}
+foreach vt $vt_flavors {
+  foreach filler {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_masters ${filler}_ASAP7_75t_$vt
+  }
 }
 
 # views, one corner a session
