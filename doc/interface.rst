@@ -182,7 +182,7 @@ The request crosses into ``clk_core`` through a two-flop synchronizer, and addre
 flag and data are held in ``clk_reg`` registers while it is high. The core performs the
 access, holds the read word in a ``clk_core`` register and raises a done level, which crosses
 back through a synchronizer and becomes ``reg_ack``. Done falls once the synchronized request
-is low. ``reg_ack`` falls one ``clk_reg`` edge after ``reg_req`` falls. A request raised
+is low. ``reg_ack`` holds through the first rising edge of ``clk_reg`` after ``reg_req`` falls and falls at the second. A request raised
 while the core's done is still seen high is held in the port and taken once done has been
 seen low, so a completion never acknowledges a later request.
 
