@@ -101,6 +101,16 @@ module eumeces_prs_tb;
   logic reg_write = 1'b0;
   logic [11:0] reg_addr = '0;
   logic [31:0] reg_wdata = '0;
+
+  // values the tests ask for on the register port and resets
+  logic next_req = 1'b0;
+  logic next_write = 1'b0;
+  logic [11:0] next_addr = '0;
+  logic [31:0] next_wdata = '0;
+  logic next_core_reset_n = 1'b0;
+  logic next_reg_reset_n = 1'b0;
+  event pins_changed;
+
   wire key_valid;
   wire [383:0] key_data;
   wire [5:0] key_profile;
@@ -310,6 +320,7 @@ module eumeces_prs_tb;
   function automatic void begin_core_reset();
     pending_t kept[$];
     rst_core_n = 1'b0;
+    next_core_reset_n = 1'b0;
     accept_from = NEVER;
     reset_epoch++;
     have_last = 1'b0;
@@ -324,6 +335,7 @@ module eumeces_prs_tb;
 
   function automatic void end_core_reset();
     rst_core_n = 1'b1;
+    next_core_reset_n = 1'b1;
     accept_from = cycle + 2;
   endfunction
 
@@ -365,6 +377,43 @@ module eumeces_prs_tb;
       fail($sformatf("reg_ack is %b with no request outstanding", reg_ack));
   end
 
+  // the tests drive the register port and the resets through a process of the module,
+  // because the simulator does not pass a pin written inside a class method on to the
+  // logic that reads it
+
+  always @(pins_changed) begin
+    reg_write = next_write;
+    reg_addr = next_addr;
+    reg_wdata = next_wdata;
+    reg_req = next_req;
+    rst_core_n = next_core_reset_n;
+    rst_reg_n = next_reg_reset_n;
+  end
+
+  task automatic drive_register_port(input logic request, input logic write, input logic [11:0] address,
+                                     input logic [31:0] data);
+    next_write = write;
+    next_addr = address;
+    next_wdata = data;
+    next_req = request;
+    -> pins_changed;
+  endtask
+
+  task automatic drive_request(input logic request);
+    next_req = request;
+    -> pins_changed;
+  endtask
+
+  task automatic drive_core_reset(input logic level);
+    next_core_reset_n = level;
+    -> pins_changed;
+  endtask
+
+  task automatic drive_reg_reset(input logic level);
+    next_reg_reset_n = level;
+    -> pins_changed;
+  endtask
+
   class tests;
     // a header, a register write or a rule commit may land in the DUT on either side of these headers
     function void open_update(bit [11:0] address, bit [31:0] data);
@@ -397,10 +446,7 @@ module eumeces_prs_tb;
       @(negedge clk_reg);
       if (abort_count != aborts) return;
       master_idle = 1'b0;
-      reg_write = write;
-      reg_addr = address;
-      reg_wdata = data;
-      reg_req = 1'b1;
+      drive_register_port(1'b1, write, address, data);
       reg_accesses++;
       waited = 0;
       forever begin
@@ -413,7 +459,7 @@ module eumeces_prs_tb;
         waited++;
         if (waited > limit) begin
           fail($sformatf("no acknowledge within %0d clk_reg cycles for the %s of %h", limit, kind, address));
-          reg_req = 1'b0;
+          drive_request(1'b0);
           master_idle = 1'b1;
           return;
         end
@@ -436,10 +482,7 @@ module eumeces_prs_tb;
                                                 reg_rdata));
       end
 
-      reg_req = 1'b0;
-      reg_write = 1'($urandom);
-      reg_addr = 12'($urandom);
-      reg_wdata = $urandom;
+      drive_register_port(1'b0, 1'($urandom), 12'($urandom), $urandom);
       @(negedge clk_reg);
       if (abort_count != aborts) begin
         master_idle = 1'b1;
@@ -836,12 +879,12 @@ module eumeces_prs_tb;
 
     // power-up: both resets held together for six clk_reg cycles
     task power_up();
-      rst_core_n = 1'b0;
-      rst_reg_n = 1'b0;
+      drive_core_reset(1'b0);
+      drive_reg_reset(1'b0);
       repeat (6) @(negedge clk_reg);
-      rst_reg_n = 1'b1;
+      drive_reg_reset(1'b1);
       @(negedge clk_core);
-      rst_core_n = 1'b1;
+      drive_core_reset(1'b1);
       accept_from = cycle + 2;
       monitor_on = 1'b1;
       repeat (3) @(negedge clk_reg);
@@ -1645,8 +1688,8 @@ module eumeces_prs_tb;
         join_none
         repeat (1 + round % 6 + 2 * round[3]) @(negedge clk_reg);
         // the requester is reset with the port, and the internal reset acts at the third edge
-        rst_reg_n = 1'b0;
-        reg_req = 1'b0;
+        drive_reg_reset(1'b0);
+        drive_request(1'b0);
         abort_count++;
         master_idle = 1'b1;
         port_quiet_until = reg_cycle + 3;
@@ -1654,7 +1697,7 @@ module eumeces_prs_tb;
           @(negedge clk_reg);
           if (count >= 3 && reg_ack !== 1'b0) fail("reg_ack is high during a register reset");
         end
-        rst_reg_n = 1'b1;
+        drive_reg_reset(1'b1);
 
         probe = round[0] ? template_address(0, round) : layout_address(1, round);
         feed_gap_percent = 3;
