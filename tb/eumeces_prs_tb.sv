@@ -1718,6 +1718,38 @@ module eumeces_prs_tb;
           end
         end
       end
+
+      // a requester that breaks the rule and keeps reg_req high through a register reset:
+      // reg_ack falls while the reset acts, and the request is taken as a new access after it
+      for (int round = 0; round < 4; round++) begin
+        int waited;
+        @(negedge clk_reg);
+        master_idle = 1'b0;
+        drive_register_port(1'b1, 1'b0, CONFIGURATION_ADDRESS, '0);
+        waited = 0;
+        while (reg_ack !== 1'b1 && waited < 60) begin
+          @(negedge clk_reg);
+          waited++;
+        end
+        if (reg_ack !== 1'b1) fail("no acknowledge before the register reset");
+        drive_reg_reset(1'b0);
+        for (int count = 1; count <= 3 + round; count++) begin
+          @(negedge clk_reg);
+          if (count >= 3 && reg_ack !== 1'b0) fail("reg_ack is high during a register reset with reg_req high");
+        end
+        drive_reg_reset(1'b1);
+        waited = 0;
+        while (reg_ack !== 1'b1 && waited < 60) begin
+          @(negedge clk_reg);
+          waited++;
+        end
+        if (reg_ack !== 1'b1) fail("a request held through a register reset was not taken again");
+        else if (reg_rdata !== 32'(N_EXT)) fail($sformatf("the repeated read returned %h", reg_rdata));
+        drive_request(1'b0);
+        repeat (2) @(negedge clk_reg);
+        if (reg_ack !== 1'b0) fail("reg_ack is high two edges after the repeated request fell");
+        master_idle = 1'b1;
+      end
       stop_feed();
     endtask
 
