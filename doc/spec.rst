@@ -252,6 +252,12 @@ it too.
 Extractors
 ~~~~~~~~~~
 
+The block has ``N_EXT`` extractors, a parameter of 4 to 8, and ``N_EXT`` is 4. The count was
+set at trial synthesis to bring the placed instance count nearest 50,000: each extractor
+costs about 2,100 placed instances with its share of the clock tree and hold buffers, and six
+gave about 56,800 after the clock tree. With four, the block has 10 SRAMs. Key slots that name
+extractor 4 to 7 read zero.
+
 Extractor *e* holds one 28-bit template word per profile in its own 64 x 28 SRAM.
 
 .. list-table::

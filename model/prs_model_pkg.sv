@@ -1,6 +1,6 @@
 package prs_model_pkg;
 
-  parameter int N_EXT = 6;
+  parameter int N_EXT = 4;
 
   typedef struct packed {
     logic [383:0] data;

@@ -1,5 +1,5 @@
 module eumeces_prs #(
-  parameter int N_EXT = 6,
+  parameter int N_EXT = 4,
   parameter int SCAN_CHAINS = 41
 ) (
   input  logic                   clk_core,

@@ -1,5 +1,5 @@
 module prs_access #(
-  parameter int N_EXT = 6
+  parameter int N_EXT = 4
 ) (
   input  logic        clk,
   input  logic        core_reset,

@@ -1,5 +1,5 @@
 module prs_control #(
-  parameter int N_EXT = 6
+  parameter int N_EXT = 4
 ) (
   input  logic        clk_core,
   input  logic        clk_reg,

@@ -1,5 +1,5 @@
 module prs_tables #(
-  parameter int N_EXT = 6,
+  parameter int N_EXT = 4,
   parameter int PROFILE_COPIES = 4
 ) (
   input  logic                           clk,

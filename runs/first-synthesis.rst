@@ -2,7 +2,8 @@ First full synthesis
 ====================
 
 The first synthesis of the whole RTL (commit 460940b, ``make synth`` and ``make
-synth-units``) sets the extractor count and the Vt choice for logic. It ran at 833 ps against
+synth-units``, with six extractors) sets the extractor count and the Vt choice for logic. It
+ran at 833 ps against
 the SS libraries, flops LVT and mapped only to cells with a scan twin, registers kept.
 
 .. list-table::
@@ -31,9 +32,14 @@ Extractor count
 ---------------
 
 Each extractor adds about 1,860 synthesized cells (22,477 cells for the back half at four,
-29,919 at eight). The placed design at six has about 46,500 instances before the clock tree
-and hold repair, which the plan expects to add some 3,000 to 5,000. Six is therefore the count
-nearest 50,000 placed instances, and ``N_EXT`` stays at its default of 6.
+29,919 at eight) and, with its SRAM's hold buffers and clock-tree share, about 2,100 placed
+instances. At six, placement repair left 46,943 instances and the clock tree with setup and
+hold repair took them to 56,778 (clock tree run of the routing stages). That puts four at
+about 52,600, five at about 54,700 and six at about 56,800, so four is nearest 50,000 and
+``N_EXT`` was set to 4 (10 SRAMs, within the 10 to 14 that the requirements accept). At four,
+placement repair leaves 43,236 instances with +75 ps of worst setup slack. The plan's estimate
+counted neither the 8,200 polarity inverters nor a tree of this size, which is why the count
+runs over it.
 
 Vt of the logic
 ---------------
