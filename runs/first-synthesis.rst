@@ -3,8 +3,7 @@ First full synthesis
 
 The first synthesis of the whole RTL (commit 460940b, ``make synth`` and ``make
 synth-units``, with six extractors) sets the extractor count and the Vt choice for logic. It
-ran at 833 ps against
-the SS libraries, flops LVT and mapped only to cells with a scan twin, registers kept.
+ran at 833 ps against the SS libraries, flops LVT and mapped only to cells with a scan twin, registers kept.
 
 .. list-table::
    :header-rows: 1
