@@ -176,7 +176,9 @@ The port is a four-phase handshake on ``clk_reg``. The requester drives ``reg_ad
 ``reg_write`` and ``reg_wdata``, raises ``reg_req`` and holds all four until ``reg_ack``
 rises. It then lowers ``reg_req``, and may raise it again for the next access once
 ``reg_ack`` has fallen. For a read, ``reg_rdata`` holds the word while ``reg_ack`` is high.
-For a write it is zero.
+For a write it is zero, and it is zero while ``reg_ack`` is low. A rule, status, control,
+configuration or unmapped access is acknowledged within 20 ``clk_reg`` cycles of
+``reg_req`` rising.
 
 The request crosses into ``clk_core`` through a two-flop synchronizer, and address, write
 flag and data are held in ``clk_reg`` registers while it is high. The core performs the
@@ -337,7 +339,8 @@ Resets
      - No access is performed during the reset. The access is performed after release and
        then acknowledged. A rule write performed after the reset is kept.
    * - register reset
-     - ``reg_ack`` falls, and the port's request and held data are cleared. The core sees
+     - ``reg_ack`` is low from the third rising edge of ``clk_reg`` after ``rst_reg_n``
+       falls, and the port's request and held data are cleared. The core sees
        the request fall and drops done. A request raised after the reset is taken only once
        done has been seen low, so a completion from before the reset never acknowledges
        it. A write in flight is performed
