@@ -87,10 +87,10 @@ proc clock_arrival {pin} {
 
 # macros onto the register tree
 # each macro gets a clock buffer of its own, fed from the sink of a free net
-# near it whose arrival brings the macro in a little ahead of the mean of the
-# flops; the lead takes most of the 50 ps of hold that every macro input asks
-# for, and the read paths out of the macros gain it too. The buffer stands
-# beside that sink, so the tree itself carries no long stub
+# near it whose arrival brings the macro in a little ahead of the flops' mean.
+# the lead covers most of the 50 ps of hold that every macro input asks for,
+# and the read paths out of the macros gain it too. the buffer stands beside
+# that sink, so the tree itself carries no long stub
 set dbu [$block getDbUnitsPerMicron]
 foreach port [lsort -unique [dict values $macro_clock_ports]] {
   dict set free_nets $port [free_clock_nets $block $port]
