@@ -6,6 +6,9 @@ options = technology.load_layout_options
 config = options.lefdef_config
 config.lef_files = lef_files.split()
 config.read_lef_with_def = False
+# blockages and regions have no layer in the map and nothing to draw
+config.produce_placement_blockages = False
+config.produce_regions = False
 # cells with a layout in the kit's GDS are placed as instances of it; the
 # kit has no layout for the SRAMs, which stay empty cells of their names
 config.macro_layout_files = cell_files.split()
