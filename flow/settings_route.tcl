@@ -4,17 +4,18 @@ set rc_rules $platform_dir/rcx_patterns.rules
 set other_threads 4
 
 # port buffers
-# every input has a minimum delay of 0 at the flops' mean clock arrival, and
-# a port register clocked late by the tree misses hold by up to 35 ps at the
-# fast corner; a delay cell as the input buffer takes that where a plain
-# buffer would need three more cells behind it. Outputs take an LVT buffer,
-# since the one that the resizer picks by itself is SLVT
+# every input has a minimum delay of 0 at the flops' mean clock arrival, so a
+# port register that the tree clocks late misses hold by up to 35 ps at the
+# fast corner; a delay cell as the input buffer covers that where a plain
+# buffer needs three more cells behind it. outputs get an LVT buffer, since
+# the resizer's own choice is SLVT
 set input_buffer HB4xp67_ASAP7_75t_L
 set output_buffer BUFx2_ASAP7_75t_L
 
 # clock tree
-# LVT only, as the flops are; the platform's clock wire value is that of the
-# thin layers, and the tree is routed on M5 and above, so it is estimated on M5
+# LVT only, as the flops are. the tree's wires lie on M4 to M7, where the
+# platform's clock value of 51 ohm/um is far too high, so they are estimated
+# as M5 (19 ohm/um)
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
@@ -34,13 +35,13 @@ set macro_clock_tolerance 12
 set macro_clock_rounds 4
 
 # repair after the tree, in ps
-# every fakeram input asks for 50 ps of hold at each corner, so hold repair
-# may add up to a fifth of the design in buffers
+# the scan chains' links between gated branches take about half a hold
+# buffer a flop, more than the repair's usual cap
 set cts_setup_margin 10
 set cts_hold_margin 3
 set hold_buffer_percent 20
-# the platform bars every xp cell, the delay cells too; hold repair takes them
-# back, since one delay cell stands for three or four buffers
+# the platform bars every xp cell, the delay cells too, which the input
+# buffers and hold repair take back
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # routing
@@ -49,7 +50,9 @@ set route_threads 8
 # the keep-out's east edge even at 5% in reserve, so it keeps none
 set route_layer_adjustment {M2 0.25 M3 0.25 M4 0.20 M5 0.20 M6 0.0 M7 0.15}
 set route_setup_margin 5
-set route_hold_margin 5
+# sign-off's extraction reads hold up to 8 ps below the flow's at FF, on the
+# scan inputs' first links, so routed hold keeps 10 ps
+set route_hold_margin 10
 set route_end_iterations 64
 set route_congestion_iterations 100
 
