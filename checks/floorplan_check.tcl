@@ -427,13 +427,17 @@ dict for {name component} $components {
   lassign [dict get $masters $master size] width height
   set top [expr {$y + round($height * $units)}]
   set grid [expr {round(0.001 * $units)}]
+  # a macro stands off its edge by less than one M4 track, so that its pins land on tracks
+  set track [expr {round(0.048 * $units)}]
+  set south [expr {$x ne "" && $y >= $core_ly && $y - $core_ly < $track}]
+  set north [expr {$x ne "" && $top <= $core_uy && $core_uy - $top < $track}]
   if {$x eq ""} {
     lappend macro_faults "$name unplaced"
-  } elseif {$y == $core_ly && $orient ne "N"} {
+  } elseif {$south && $orient ne "N"} {
     lappend macro_faults "$name on the south edge turned $orient"
-  } elseif {$top == $core_uy && $orient ne "FS"} {
+  } elseif {$north && $orient ne "FS"} {
     lappend macro_faults "$name on the north edge turned $orient"
-  } elseif {$y != $core_ly && $top != $core_uy} {
+  } elseif {!$south && !$north} {
     lappend macro_faults "$name off the north and south core edges"
   } elseif {$x < $core_third_lx} {
     lappend macro_faults "$name in the west third"

@@ -157,11 +157,14 @@ proc place_cluster {insts edge third_lx third_ux} {
     set x [expr {$x + $macro_channel}]
     set snapped [expr {$core_lx + ceil(($x - $core_lx) / $site_width) * $site_width}]
     set height [um [[$inst getMaster] getHeight]]
+    # pins 0.060 + 0.192k up the west edge, M4 tracks at 0.012 + 0.048k
     if {$edge eq "south"} {
-      place_inst -name [$inst getName] -location [list $snapped $core_ly] -orientation R0 -status FIRM
+      set y [expr {ceil($core_ly / 0.048 - 1e-6) * 0.048}]
+      place_inst -name [$inst getName] -location [list $snapped $y] -orientation R0 -status FIRM
     } else {
-      place_inst -name [$inst getName] -location [list $snapped [expr {$core_uy - $height}]] \
-        -orientation MX -status FIRM
+      set top [expr {$core_uy - $height}]
+      set y [expr {$top - fmod($top - (0.072 - $height) + 48.0, 0.048)}]
+      place_inst -name [$inst getName] -location [list $snapped $y] -orientation MX -status FIRM
     }
     puts [format "floorplan: %s %s at x %.3f, %s edge, by the VDD bump at x %.0f" \
       [[$inst getMaster] getName] [$inst getName] $snapped $edge $target_x]
