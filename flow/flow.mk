@@ -77,3 +77,12 @@ FLOORPLAN_CHECK := floorplan-check
 .PHONY: floorplan-check
 floorplan-check: $(PLACED_DEF) $(BUILD)/scan/chains.txt
 	$(LAYOUT_ENV) tclsh checks/floorplan_check.tcl $(PLACED_DEF)
+
+# picture of the final layout for the README, at 0.25 um a pixel
+$(BUILD)/final/layout.png: $(BUILD)/final/final.def flow/layout_image.tcl
+	IMAGE_STAGE=final IMAGE_RESOLUTION=0.25 $(PICTURE) flow/layout_image.tcl > $(@D)/layout_image.log 2>&1 \
+	  || { tail -30 $(@D)/layout_image.log; exit 1; }
+	@test -f $@
+
+doc/layout.png: $(BUILD)/final/layout.png
+	cp $< $@
