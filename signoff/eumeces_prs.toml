@@ -193,3 +193,8 @@ sources.VSS = [
   ["M9", 136.580, 102.000],
   ["M9", 136.580, 106.000]
 ]
+
+[[allow]]
+what = "constant_output"
+names = ["key_status[4]", "key_status[5]", "key_status[6]", "key_status[7]", "key_status[13]", "key_status[14]", "key_status[15]"]
+reason = "zero by the specification: the field-taken bits of extractors 4 to 7, which N_EXT = 4 leaves out, and the three unused status bits"
