@@ -180,7 +180,12 @@ foreach {inst port} $macro_clock_ports {
 
 # timing repair at both corners
 report_clock_skew > $stage_dir/skew_before_repair.rpt
+# scan_en is held by case analysis in the constraints, which hides the slew
+# of its tree from repair but not from sign-off; the hold is lifted for
+# repair_design and put back as the functional mode has it
+unset_case_analysis [get_ports $scan_en_port]
 repair_design
+set_case_analysis 0 [get_ports $scan_en_port]
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

@@ -30,7 +30,6 @@ write_spef $stage_dir/final.spef
 read_spef $stage_dir/final.spef
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $stage_dir/setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $stage_dir/hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/limits.rpt
 foreach corner {SS FF} {
   report_check_types -scenes $corner -max_delay -min_delay > $stage_dir/slack_$corner.rpt
 }
@@ -38,3 +37,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 layout_figures $stage_dir/figures.txt
+
+# limits with scan_en free, as sign-off judges its tree's slew
+unset_case_analysis [get_ports $scan_en_port]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/limits.rpt
+set file [open $stage_dir/limits.rpt]
+puts "final: [regexp -all {VIOLATED} [read $file]] limit violations"
+close $file

@@ -47,7 +47,12 @@ if {$edges > 0} {
 
 # repair on global routes
 estimate_parasitics -global_routing
+# scan_en is held by case analysis in the constraints, which hides the slew
+# of its tree from repair but not from sign-off; the hold is lifted for
+# repair_design and put back as the functional mode has it
+unset_case_analysis [get_ports $scan_en_port]
 repair_design
+set_case_analysis 0 [get_ports $scan_en_port]
 file delete $stage_dir/congestion_repair_design.rpt
 global_route -start_incremental
 detailed_placement
