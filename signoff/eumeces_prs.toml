@@ -48,12 +48,6 @@ scheme = "qualified"
 from = ["u_control.u_reg_port.held_write", "u_control.u_reg_port.held_addr", "u_control.u_reg_port.held_wdata", "u_control.u_access.read_word"]
 reason = "held while the request (or done) is high, and sampled only behind the synchronized level"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "in scan shift the tester holds both resets inactive, and the synchronizer flops only shift as chain members"
-
 # feed points: M9 under the 16 um pad of each feeding bump, the sense bump at (60, 60)
 # excluded; written by the grid stage (flow/pdn.tcl) as grid/power_sources.toml
 [power]
