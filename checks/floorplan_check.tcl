@@ -19,6 +19,10 @@ set target_sides {hdr_ west key_ east reg_ south clk_ south rst_ south scan_ nor
 set target_chains {clk_core 40 clk_reg 1}
 set target_chain_limit 400
 set slvt_limit 25.0
+# twice the planned 50,000, as the limits allow
+set instance_limit 100000
+set bump_first 20.0
+set bump_step 40.0
 set top_signal_layer 7
 set lowest_open_layer 5
 
@@ -313,6 +317,70 @@ check utilization [expr {abs($measured - $target_utilization) <= $utilization_to
 set slvt_share [expr {100.0 * $slvt_cells / max(1, $cells)}]
 check slvt-share [expr {$slvt_share <= $slvt_limit}] \
   [format "%d of %d cells SLVT (%.1f%%), at most %.0f%%" $slvt_cells $cells $slvt_share $slvt_limit]
+
+check instance-count [expr {$cells > 0 && $cells <= $instance_limit}] \
+  "$cells placed instances, taps and fill excluded, at most $instance_limit"
+
+# bump table: the 40 um checkerboard from VDD at (20, 20), every bump in it once,
+# and the VDD bump nearest the keep-out the only one that feeds nothing
+set bump_faults {}
+set bump_path $build_dir/grid/bumps.csv
+if {![file exists $bump_path]} {
+  lappend bump_faults "no bump table at $bump_path"
+} else {
+  set file [open $bump_path r]
+  gets $file
+  set bumps {}
+  while {[gets $file line] >= 0} {
+    if {$line eq ""} continue
+    lappend bumps [split $line ,]
+  }
+  close $file
+  set die_right [expr {$die_ux / double($units)}]
+  set die_top [expr {$die_uy / double($units)}]
+  set expected 0
+  for {set x $bump_first} {$x < $die_right} {set x [expr {$x + $bump_step}]} {
+    for {set y $bump_first} {$y < $die_top} {set y [expr {$y + $bump_step}]} {
+      incr expected
+    }
+  }
+  set nearest ""
+  set nearest_distance 1e9
+  foreach bump $bumps {
+    lassign $bump net x y use
+    set i [expr {($x - $bump_first) / $bump_step}]
+    set j [expr {($y - $bump_first) / $bump_step}]
+    if {abs($i - round($i)) > 1e-6 || abs($j - round($j)) > 1e-6 || $i < 0 || $j < 0} {
+      lappend bump_faults "$net bump at ($x, $y) off the 40 um grid"
+      continue
+    }
+    set wanted [expr {(round($i) + round($j)) % 2 ? "VSS" : "VDD"}]
+    if {$net ne $wanted} {
+      lappend bump_faults "$net bump at ($x, $y) where the checkerboard has $wanted"
+    }
+    if {$net eq "VDD"} {
+      set distance [expr {hypot($x - $keepout_x, $y - $keepout_y)}]
+      if {$distance < $nearest_distance} {
+        set nearest_distance $distance
+        set nearest "$x $y"
+      }
+    }
+  }
+  if {[llength $bumps] != $expected} {
+    lappend bump_faults "[llength $bumps] bumps where the die holds $expected"
+  }
+  foreach bump $bumps {
+    lassign $bump net x y use
+    set sense [expr {$net eq "VDD" && "$x $y" eq $nearest}]
+    if {$sense && $use ne "sense"} {
+      lappend bump_faults "the sense bump at ($x, $y) is marked $use"
+    } elseif {!$sense && $use ne "feeds"} {
+      lappend bump_faults "$net bump at ($x, $y) is marked $use"
+    }
+  }
+}
+check bump-table [expr {[llength $bump_faults] == 0}] \
+  "[expr {[info exists bumps] ? [llength $bumps] : 0}] bumps, sense line at ([join $nearest {, }])[expr {[llength $bump_faults] ? ": [join [lrange $bump_faults 0 2] {; }]" : ""}]"
 
 # pins
 proc side {x y} {

@@ -75,7 +75,7 @@ layout-image: $(BUILD)/place_opt/layout.png
 FLOORPLAN_CHECK := floorplan-check
 
 .PHONY: floorplan-check
-floorplan-check: $(PLACED_DEF) $(BUILD)/scan/chains.txt
+floorplan-check: $(PLACED_DEF) $(BUILD)/scan/chains.txt $(BUILD)/grid/bumps.csv
 	$(LAYOUT_ENV) tclsh checks/floorplan_check.tcl $(PLACED_DEF)
 
 # picture of the final layout for the README, at 0.25 um a pixel
