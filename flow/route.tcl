@@ -51,7 +51,9 @@ estimate_parasitics -global_routing
 # of its tree from repair but not from sign-off; the hold is lifted for
 # repair_design and put back as the functional mode has it
 unset_case_analysis [get_ports $scan_en_port]
-repair_design
+# global routes read the scan_en tree's slew low: sign-off's extraction found eight
+# flop SE pins at 0.44 ns against the 0.32 ns limit at SS, so repair keeps a margin
+repair_design -slew_margin $route_slew_margin
 set_case_analysis 0 [get_ports $scan_en_port]
 file delete $stage_dir/congestion_repair_design.rpt
 global_route -start_incremental
