@@ -70,6 +70,47 @@ runs are listed below the table.
      - 8,416
      - 46,943
 
+   * - :doc:`first-full-pass` (placement)
+     - 9d78889
+     - placement repair, four extractors
+     - +74
+     - 0
+     - not timed
+     - not routed
+     - n/a
+     - 7,827
+     - 43,172
+   * - :doc:`first-full-pass` (clock tree)
+     - 9d78889
+     - clock tree and repair
+     - +32
+     - 0
+     - repaired at FF
+     - not routed
+     - n/a
+     - 8,721
+     - 52,832
+   * - :doc:`first-full-pass` (routed)
+     - 9d78889
+     - detailed route, GDS
+     - +88
+     - 0
+     - repaired, 10 ps kept
+     - 0
+     - 0 router violations
+     - 8,973
+     - 56,200
+   * - :doc:`first-full-pass` (sign-off)
+     - 9d78889
+     - sign-off, both modes, every corner
+     - +102.6 (SS)
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0 beyond stock rules
+     - 8,973
+     - 56,190
+
 .. toctree::
    :hidden:
 
@@ -77,3 +118,4 @@ runs are listed below the table.
    first-placement
    ir-estimate
    scan-chains
+   first-full-pass
