@@ -87,6 +87,12 @@ at (60, 60) um, is the monitor's sense line and feeds nothing. Each other bump i
 land on the block's M9 straps of its net under a 16 um pad (40% of the bump pitch). The grid
 analysis of the block feeds each net only at those points.
 
+The bump assignment used is doc/bumps.csv (net, position and use of every bump), and the
+map of VDD drop at the estimated peak load is doc/ir_map.png. Both are generated, by ``make
+doc/bumps.csv`` and ``make doc/ir_map.png``, from the flow's grid stage and its own analysis at
+placement with assumed activity, at commit e0b8162. Sign-off's drop at the workload's
+activity is the figure in the README.
+
 The block's static drop is held to 2.4% of 0.7 V at the peak workload's power, which is 3%
 at 1.25 times that power. That is the whole budget that the requirements give. A package or
 bump drop above the block adds to it, so the chip's share of the limit must come out of this

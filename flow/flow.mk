@@ -86,3 +86,11 @@ $(BUILD)/final/layout.png: $(BUILD)/final/final.def flow/layout_image.tcl
 
 doc/layout.png: $(BUILD)/final/layout.png
 	cp $< $@
+
+# the IR map at the estimated peak load and the bump table it was fed from,
+# copied to doc/ for the hand-off
+doc/ir_map.png: $(BUILD)/ir/ir_vdd.png
+	cp $< $@
+
+doc/bumps.csv: $(BUILD)/grid/bumps.csv
+	cp $< $@
