@@ -147,6 +147,11 @@ foreach statement [section NETS] {
   foreach piece [wire_pieces $statement] {
     if {![regexp {^\s*(M\d+)\s+(.*)$} $piece -> layer body]} continue
     dict set routed_layers $layer 1
+    # a router patch is a rectangle given relative to its point
+    if {[regexp {\(\s*(-?\d+)\s+(-?\d+)[^)]*\)\s*RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)} $body -> x y dx0 dy0 dx1 dy1]} {
+      lappend routed_wires [list $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+      continue
+    }
     set points [regexp -all -inline {\(\s*(-?\d+|\*)\s+(-?\d+|\*)} $body]
     lappend routed_wires [list $layer {*}[lrange $points 1 2] {*}[lrange $points 4 5]]
   }
