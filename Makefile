@@ -17,7 +17,7 @@ PLACED_STAGE ?= place_opt
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-units bench early ci signoff FORCE
+.PHONY: all synth synth-units bench early ci signoff own-checks FORCE
 FORCE:
 
 # stage stamps
@@ -59,6 +59,16 @@ early: $(PLACED_DEF) $(MACRO_LIBS)
 # the whole sign-off, from the routed layout of the default build folder
 signoff: $(SYNTH_DIR)/netlist.v $(BUILD)/final/final.def $(BUILD)/final/final.gds $(MACRO_LIBS)
 	$(call signoff_run)
+	$(MAKE) --no-print-directory own-checks
+
+# the project's own checks of the final design: reset from unknown, a shift
+# through every chain of the final netlist, and the floorplan targets of the
+# placed and of the routed design
+own-checks: $(BUILD)/final/final.v
+	$(MAKE) --no-print-directory reset-check
+	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(BUILD)/final/final.v
+	$(MAKE) --no-print-directory floorplan-check
+	$(LAYOUT_ENV) FLOORPLAN_FINAL=1 tclsh checks/floorplan_check.tcl $(BUILD)/final/final.def
 
 # ci
 # steps run in order and stop at the first failure, since later ones read

@@ -315,9 +315,15 @@ dict for {name component} $components {
 }
 set free_area [expr {$core_width * $core_height - [dict get $target_keepout size] ** 2}]
 set measured [expr {100.0 * ($cell_area + $macro_area) / $free_area}]
-check utilization [expr {abs($measured - $target_utilization) <= $utilization_tolerance}] \
-  [format "%.2f%% (cells %.1f um2, macros %.1f um2, core less keep-out %.1f um2), target %.0f%% within %.0f" \
-    $measured $cell_area $macro_area $free_area $target_utilization $utilization_tolerance]
+# the outline is sized at 46% before the tree and repair, so a routed design is judged
+# on its placed stage and its figure here is only printed
+if {[info exists ::env(FLOORPLAN_FINAL)]} {
+  puts [format "note  %-22s %.2f%% after the tree and repair, judged on the placed design" utilization $measured]
+} else {
+  check utilization [expr {abs($measured - $target_utilization) <= $utilization_tolerance}] \
+    [format "%.2f%% (cells %.1f um2, macros %.1f um2, core less keep-out %.1f um2), target %.0f%% within %.0f" \
+      $measured $cell_area $macro_area $free_area $target_utilization $utilization_tolerance]
+}
 
 set slvt_share [expr {100.0 * $slvt_cells / max(1, $cells)}]
 check slvt-share [expr {$slvt_share <= $slvt_limit}] \
