@@ -44,7 +44,7 @@ $(BUILD)/lib/%.lib: $(KIT)/lib/NLDM/%.lib scripts/liberty_without_power.tcl
 	tclsh scripts/liberty_without_power.tcl $< $@
 
 # targets
-all: synth $(lastword $(LAYOUT_STAGES))
+all: synth $(lastword $(LAYOUT_STAGES)) gds views clock-report
 
 synth: $(SYNTH_DIR)/netlist.v
 
