@@ -111,6 +111,17 @@ runs are listed below the table.
      - 8,973
      - 56,190
 
+   * - :doc:`second-sign-off`
+     - e0b8162
+     - sign-off PASS, both modes, every corner
+     - +100.6 (SS)
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0 beyond stock rules
+     - 8,977
+     - 56,229
+
 .. toctree::
    :hidden:
 
@@ -119,3 +130,4 @@ runs are listed below the table.
    ir-estimate
    scan-chains
    first-full-pass
+   second-sign-off
