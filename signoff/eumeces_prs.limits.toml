@@ -81,3 +81,17 @@ min = 1.19
 [[goal]]
 figure = "bench_latency_cycles"
 max = 13
+
+# outline fixed at RTL freeze: the synthesized cell and SRAM area at 46% utilization
+# plus the 400 um2 keep-out gives a core of 148.77 x 123.93 um, and the die adds the
+# margin of 1.08 um on each side (150.93 x 126.09 um)
+[[goal]]
+figure = "die_area_um2"
+min = 19030
+max = 19032
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.19
+max = 1.21
