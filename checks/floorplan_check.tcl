@@ -12,6 +12,9 @@ set target_utilization 46.0
 set utilization_tolerance 2.0
 set target_aspect 1.2
 set aspect_tolerance 0.005
+# the outline fixed at RTL freeze
+set target_core {148.77 123.93}
+set target_die {150.93 126.09}
 set target_keepout {size 20.0 x 0.35 y 0.60}
 set keepout_tolerance 0.01
 set target_header {M4 {count 520 pitch 0.096} M6 {count 520 pitch 0.128}}
@@ -224,6 +227,19 @@ check signal-layers [expr {[level $high_layer] <= $top_signal_layer && [level $l
 set aspect [expr {$core_width / $core_height}]
 check aspect [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] \
   [format "core %.3f x %.3f um, %.4f:1" $core_width $core_height $aspect]
+
+# outline
+set die_width [expr {($die_ux - $die_lx) / double($units)}]
+set die_height [expr {($die_uy - $die_ly) / double($units)}]
+set outline_ok [expr {$frozen_core eq $target_core}]
+foreach {measured target} [list $core_width [lindex $target_core 0] $core_height [lindex $target_core 1] \
+  $die_width [lindex $target_die 0] $die_height [lindex $target_die 1]] {
+  if {abs($measured - $target) > 0.5 / $units} {
+    set outline_ok 0
+  }
+}
+check outline $outline_ok [format "core %.3f x %.3f um, die %.3f x %.3f um (%.1f um2), frozen core %s and die %s" \
+  $core_width $core_height $die_width $die_height [expr {$die_width * $die_height}] $target_core $target_die]
 
 # keep-out
 set keepout_x [expr {$core_lx / double($units) + [dict get $target_keepout x] * $core_width}]

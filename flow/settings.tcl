@@ -37,6 +37,9 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHLx
 # floorplan
 set utilization 0.46
 set aspect_ratio 1.2
+# the core fixed at RTL freeze: 8,295 um2 of cells and SRAMs at 46% and 1.2:1,
+# plus the keep-out, rounded to whole sites and rows
+set frozen_core {148.77 123.93}
 # die margin around the core, a whole number of sites and rows
 set core_margin_sites 20
 set core_margin_rows 4
