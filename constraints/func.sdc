@@ -23,10 +23,18 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# the sram views are typical only, so their delays carry twice the margin
+# the sram views are typical only, so their delays and checks are scaled as
+# the kit's own flops scale: DFFHQNx1's clock to output grows by at most 1.52
+# times from TT to SS and shrinks to no less than 0.70 times at FF over its
+# whole table, which with the 5% variation gives 1.60 late and 0.66 early.
+# both apply at every corner, so each corner meets the bound that can bind it.
+# the setup check grows by the late factor; the hold check keeps the view's
+# 50 ps, since the fast corner's ratio would shrink it
 set sram_cells [get_lib_cells {*/fakeram7_64x28 */fakeram7_64x21}]
-set_timing_derate -early -cell_delay 0.90 $sram_cells
-set_timing_derate -late -cell_delay 1.10 $sram_cells
+set_timing_derate -early -cell_delay 0.66 $sram_cells
+set_timing_derate -late -cell_delay 1.60 $sram_cells
+set_timing_derate -late -cell_check 1.60 $sram_cells
+set_timing_derate -early -cell_check 1.00 $sram_cells
 
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk_core]

@@ -23,10 +23,13 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# the sram views are typical only, so their delays carry twice the margin
+# the sram views are typical only, scaled by the kit's corner ratios as in
+# the functional mode
 set sram_cells [get_lib_cells {*/fakeram7_64x28 */fakeram7_64x21}]
-set_timing_derate -early -cell_delay 0.90 $sram_cells
-set_timing_derate -late -cell_delay 1.10 $sram_cells
+set_timing_derate -early -cell_delay 0.66 $sram_cells
+set_timing_derate -late -cell_delay 1.60 $sram_cells
+set_timing_derate -late -cell_check 1.60 $sram_cells
+set_timing_derate -early -cell_check 1.00 $sram_cells
 
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk_core]

@@ -354,12 +354,27 @@ high. Exactly one key leaves for every accepted header, in order.
 The window travels through ranks 0 to 7 and is the largest register cost, about 8,200 flops.
 One further rank would still meet the bound of 13 cycles, and is the only reserve.
 
-Clock gating follows the data: each rank's data registers take a gated clock enabled by the
-previous rank's valid bit. Extractor registers are gated by valid alone, and the enable
-travels as data. Rule registers are gated by their write. Every gate enable also includes the
-synchronous reset, and the valid bits run on the free clock, so a reset always reaches them.
-The SRAM clocks are never gated. An SRAM is enabled in a cycle when rank 6 holds a valid header
-or a register access is performed on it.
+Clock gating follows the data. A header on the west pins in cycle t is held by rank k in
+cycle t+1+k. The clock gate of rank k's data registers, in every unit that has registers in
+that rank, is enabled in a cycle exactly when the header bound for rank k is in the rank
+before it (for rank 0, when ``hdr_valid`` is high on the pins), or while the internal core
+reset is active. So for a header on the pins in cycle t, the rank-k gates are enabled in
+cycle t+k and in no cycle without such a header or a reset. Extractor registers are gated by
+valid alone, and the enable travels as data. The valid bits themselves run on the free clock,
+so a reset always reaches them.
+
+The configuration registers are gated by their writes. The staged rule word's gate opens only
+in the cycle in which a first rule word is written, and a rule's gate only in the cycle in
+which its second word is written, or during a core reset. The held access registers on
+``clk_reg`` take their clock while no request is held or during a register reset, and the
+core's copy of an access only in the cycle after its synchronized request rises.
+
+The SRAM clocks are never gated. The enable of each SRAM (``ce_in``) is high in a cycle
+exactly when rank 5 holds a valid header, which is cycle t+6 for a header on the pins in
+cycle t, or when a register access to that SRAM is performed. An access is performed in one
+cycle, the first one after its synchronized request in which rank 5 holds no valid header, so
+each access raises the enable of its own SRAM in one cycle and of no other. Under the peak
+load, every SRAM is therefore enabled, and read, in every cycle.
 
 When no key leaves, ``key_valid`` is low and the other key outputs hold the previous key. Their
 value after a core reset, before the first key, is not specified.
@@ -402,7 +417,13 @@ along the north and south edges of the middle and east thirds, flush with the co
 facing the logic that feeds them, near feeding VDD bumps and away from the sense bump.
 
 The core is a rectangle 1.2 times as wide as it is high, at 46% utilization, fixed at RTL
-freeze from the measured area. A 20 x 20 um keep-out for the chip's voltage and thermal
+freeze from the measured area. At the freeze (commit b63e8aa) the synthesized netlist held
+7,574 um2 of cells, with every flop counted at its scan twin's area, and 721 um2 of SRAMs. At
+46% these need 18,033 um2, and the keep-out adds 400 um2. At 1.2:1 the width of 148.73 um is
+rounded up to whole sites (0.054 um) and the height to whole rows (0.27 um), which gives a core
+of 148.77 x 123.93 um. The die adds 20 sites and 4 rows (1.08 um) on each side, so it is
+150.93 x 126.09 um (19,030.8 um2, 1.197:1). From the freeze on, the outline is a setting of the
+flow and no longer follows the synthesized area. A 20 x 20 um keep-out for the chip's voltage and thermal
 monitor is centred at 35% of the width and 60% of the height. It holds no cells and no
 shapes below M5.
 
@@ -425,8 +446,17 @@ Clocking
      - the register port, asynchronous to ``clk_core``
 
 Timing is closed at SS, 0.63 V, 100 C for setup and at FF for hold, with 25 ps of setup and
-8 ps of hold uncertainty and 5% on-chip variation. The SRAMs have a typical view only and take
-a 10% derate, so their paths are estimates. Flops and clock buffers are LVT. SLVT cells are at
+8 ps of hold uncertainty and 5% on-chip variation.
+
+The SRAMs have a typical view only, so their delays are scaled as the kit's own flops scale
+between corners. Over its whole delay table, the clock-to-output delay of the kit's LVT
+DFFHQNx1 grows by 1.38 to 1.52 times from TT to SS and shrinks to 0.70 to 0.76 times at FF.
+The largest and smallest ratios, with the 5% variation, give a late derate of 1.60 and an
+early derate of 0.66 on every SRAM delay (218 ps becomes 349 ps late and 144 ps early). The
+setup check of an SRAM input grows by the late factor (50 ps becomes 80 ps). The hold check
+keeps the view's 50 ps, because the fast corner's ratio would shrink it. Both factors apply
+at every corner, so each corner's setup and hold checks meet the bound that can bind them.
+Paths through the SRAMs remain estimates. Flops and clock buffers are LVT. SLVT cells are at
 most 25% of all cells.
 
 Every crossing goes through a two-flop synchronizer (``prs_sync``) or is held data qualified

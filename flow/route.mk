@@ -73,3 +73,17 @@ $(VIEW_DIR)/$(TOP)_shift.sdc: $(VIEW_INPUTS) $(VIEW_DIR)/shift.sdc
 views: $(VIEW_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib) $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v \
   $(VIEW_DIR)/$(TOP)_func.sdc $(VIEW_DIR)/$(TOP)_shift.sdc $(BUILD)/final/final.gds
 	@ls -l $(VIEW_DIR)
+
+# worst sram read and write paths of a stage, setup at SS and hold at FF
+PATH_STAGE ?= final
+
+$(BUILD)/$(PATH_STAGE)/sram_paths.txt: $(BUILD)/$(PATH_STAGE)/$(PATH_STAGE).odb flow/sram_paths.tcl $(SDC_FUNC)
+	for corner in SS FF; do \
+	  PATH_CORNER=$$corner PATH_STAGE=$(PATH_STAGE) PATH_REPORT=$(@D)/sram_paths_$$corner.txt $(LAYOUT_ENV) \
+	    $(PNR) flow/sram_paths.tcl > $(@D)/sram_paths_$$corner.log 2>&1 || { tail -20 $(@D)/sram_paths_$$corner.log; exit 1; }; \
+	done
+	cat $(@D)/sram_paths_SS.txt $(@D)/sram_paths_FF.txt > $@
+	@cat $@
+
+.PHONY: sram-paths
+sram-paths: $(BUILD)/$(PATH_STAGE)/sram_paths.txt
