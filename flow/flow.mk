@@ -78,19 +78,28 @@ FLOORPLAN_CHECK := floorplan-check
 floorplan-check: $(PLACED_DEF) $(BUILD)/scan/chains.txt $(BUILD)/grid/bumps.csv
 	$(LAYOUT_ENV) tclsh checks/floorplan_check.tcl $(PLACED_DEF)
 
-# picture of the final layout for the README, at 0.25 um a pixel
-$(BUILD)/final/layout.png: $(BUILD)/final/final.def flow/layout_image.tcl
-	IMAGE_STAGE=final IMAGE_RESOLUTION=0.25 $(PICTURE) flow/layout_image.tcl > $(@D)/layout_image.log 2>&1 \
-	  || { tail -30 $(@D)/layout_image.log; exit 1; }
-	@test -f $@
+# hand-off pictures
+# the final layout with its cells coloured by unit, and the static drop of
+# each rail from sign-off's own per-pin voltages, drawn with numpy and
+# ImageMagick
+PICTURE_LEFS = $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACROS:%=$(KIT)/lef/%.lef)
+SIGNOFF_DIR = $(or $(SIGNOFF_OUT),build/signoff/$(TOP))
+IR_RESULTS = $(SIGNOFF_DIR)/report.json $(SIGNOFF_DIR)/ir/VDD.log $(SIGNOFF_DIR)/ir/VDD.voltage.csv \
+  $(SIGNOFF_DIR)/ir/VSS.voltage.csv
 
-doc/layout.png: $(BUILD)/final/layout.png
-	cp $< $@
+doc/layout.png: flow/unit_picture.py flow/pictures.py $(BUILD)/final/final.def
+	python3 flow/unit_picture.py --def $(BUILD)/final/final.def --lef $(PICTURE_LEFS) -o $@
 
-# the IR map at the estimated peak load and the bump table it was fed from,
-# copied to doc/ for the hand-off
-doc/ir_map.png: $(BUILD)/ir/ir_vdd.png
-	cp $< $@
+$(IR_RESULTS):
+	@echo "$@ is missing: run make signoff first"; exit 1
 
+# the script fails unless the DEF is the one that this sign-off run read
+doc/ir_map.png: flow/ir_picture.py flow/pictures.py $(IR_RESULTS) $(BUILD)/final/final.def \
+  $(BUILD)/grid/bumps.csv signoff/$(TOP).toml
+	python3 flow/ir_picture.py --ir-dir $(SIGNOFF_DIR)/ir --report $(SIGNOFF_DIR)/report.json \
+	  --def $(BUILD)/final/final.def --lef $(PICTURE_LEFS) --bumps $(BUILD)/grid/bumps.csv \
+	  --config signoff/$(TOP).toml -o $@
+
+# the bump table that the grid was built from, for the hand-off
 doc/bumps.csv: $(BUILD)/grid/bumps.csv
 	cp $< $@
