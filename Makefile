@@ -44,7 +44,7 @@ $(BUILD)/lib/%.lib: $(KIT)/lib/NLDM/%.lib scripts/liberty_without_power.tcl
 	tclsh scripts/liberty_without_power.tcl $< $@
 
 # targets
-all: synth $(lastword $(LAYOUT_STAGES)) gds views clock-report
+all: synth $(lastword $(LAYOUT_STAGES)) gds views views-check clock-report
 
 synth: $(SYNTH_DIR)/netlist.v
 
@@ -66,7 +66,7 @@ signoff: $(SYNTH_DIR)/netlist.v $(BUILD)/final/final.def $(BUILD)/final/final.gd
 # placed and of the routed design
 own-checks: $(BUILD)/final/final.v
 	$(MAKE) --no-print-directory reset-check
-	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(BUILD)/final/final.v
+	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(BUILD)/final/final.v SCAN_CHAINS=$(BUILD)/cts/chains.txt
 	$(MAKE) --no-print-directory floorplan-check
 	$(LAYOUT_ENV) FLOORPLAN_FINAL=1 tclsh checks/floorplan_check.tcl $(BUILD)/final/final.def
 

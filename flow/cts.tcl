@@ -178,6 +178,82 @@ foreach {inst port} $macro_clock_ports {
     [clock_arrival [get_pins [$inst getName]/$macro_clock_pin]] [dict get $target $port]]
 }
 
+# scan order by clock leaf
+# a link between flops under different clock gates sees the 5% variation on
+# both unshared tree paths as hold skew, and such links took about half of
+# all hold buffers. each chain keeps its flops and both of its ends at the
+# north edge, and visits its leaves as the stitch visited its flops: down
+# the west half of its strip and back up the east half
+set chains {}
+set chain_file [open $build_dir/scan/chains.txt]
+foreach line [split [read $chain_file] \n] {
+  if {[regexp {^chain } $line]} {
+    lappend chains [list $line {}]
+  } elseif {[string trim $line] ne ""} {
+    set inst [$block findInst [string trim $line]]
+    if {$inst eq "NULL"} {
+      error "cts: chain member [string trim $line] not found"
+    }
+    lset chains end 1 [concat [lindex $chains end 1] [list $inst]]
+  }
+}
+close $chain_file
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+set report [open $stage_dir/chains.txt w]
+set cross_before 0
+set cross_after 0
+foreach chain $chains {
+  lassign $chain header members
+  set middle [lrange $members 1 end-1]
+  set split [mean [lmap inst $middle {lindex [centre $inst] 0}]]
+  set leaves [dict create]
+  foreach inst $middle {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $inst {*}[centre $inst]]
+  }
+  set west {}
+  set east {}
+  dict for {leaf group} $leaves {
+    set x [mean [lmap member $group {lindex $member 1}]]
+    set y [mean [lmap member $group {lindex $member 2}]]
+    if {$x < $split} {
+      lappend west [list $y [lmap member [lsort -integer -decreasing -index 2 $group] {lindex $member 0}]]
+    } else {
+      lappend east [list $y [lmap member [lsort -integer -index 2 $group] {lindex $member 0}]]
+    }
+  }
+  set order [list [lindex $members 0]]
+  foreach group [concat [lsort -real -decreasing -index 0 $west] [lsort -real -index 0 $east]] {
+    lappend order {*}[lindex $group 1]
+  }
+  lappend order [lindex $members end]
+  for {set position 1} {$position < [llength $order]} {incr position} {
+    set previous [[[lindex $members $position-1] findITerm CLK] getNet]
+    set current [[[lindex $members $position] findITerm CLK] getNet]
+    incr cross_before [expr {$previous ne $current}]
+    set previous_inst [lindex $order $position-1]
+    set inst [lindex $order $position]
+    incr cross_after [expr {[[$previous_inst findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]}]
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect [[$previous_inst findITerm QN] getNet]
+  }
+  puts $report $header
+  foreach inst $order {
+    puts $report "  [$inst getName]"
+  }
+}
+close $report
+puts "cts: scan links across clock leaves, $cross_before before and $cross_after after ordering by leaf"
+
 # timing repair at both corners
 report_clock_skew > $stage_dir/skew_before_repair.rpt
 # scan_en is held by case analysis in the constraints, which hides the slew

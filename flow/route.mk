@@ -16,6 +16,10 @@ $(eval $(call layout_stage,final,$(FINAL_INPUTS),final))
 $(BUILD)/final/final.v: $(BUILD)/final/final.odb
 	@test -f $@
 
+# the chains as ordered by clock leaf after the tree
+$(BUILD)/cts/chains.txt: $(BUILD)/cts/cts.odb
+	@test -f $@
+
 # GDS
 # the open layout viewer streams the final DEF with the platform's layer map
 # and places the kit's cells from their GDS
@@ -47,14 +51,19 @@ $(BUILD)/$(CLOCK_STAGE)/clock_report.txt: $(BUILD)/$(CLOCK_STAGE)/$(CLOCK_STAGE)
 clock-report: $(BUILD)/$(CLOCK_STAGE)/clock_report.txt
 
 # hand-off views
-# Liberty and SPEF at each corner in a session of its own, from constraints
-# without the driving cells, which the timing model would count into every
-# arc; LEF, netlist and both modes' constraints once
+# Liberty, SPEF and standalone constraints at each corner in a session of its
+# own, from constraints without the driving cells, which the timing model would
+# count into every arc. the LEF abstract and the netlist come from the first
+# corner's session, the GDS is the final one
 VIEW_DIR := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
-VIEW_INPUTS := flow/views.tcl $(ROUTE_SETTINGS) $(BUILD)/final/final.odb
+VIEW_MODES := func shift
+VIEW_INPUTS := flow/views.tcl flow/view_lef.tcl $(ROUTE_SETTINGS) $(BUILD)/final/final.odb
+VIEW_FILES := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib $(VIEW_DIR)/$(TOP)_$(corner).spef \
+    $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode)_$(corner).sdc))
 
-$(VIEW_DIR)/%.sdc: constraints/%.sdc
+$(VIEW_DIR)/func.sdc $(VIEW_DIR)/shift.sdc: $(VIEW_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v "set_driving_cell" $< > $@
 
@@ -62,17 +71,44 @@ $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_INPUTS) $(VIEW_DIR)/func.sdc
 	VIEW_CORNER=$* $(LAYOUT_ENV) $(PNR) flow/views.tcl > $(@D)/views_$*.log 2>&1 \
 	  || { tail -20 $(@D)/views_$*.log; exit 1; }
 
-$(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_func.sdc: $(VIEW_DIR)/$(TOP)_$(firstword $(VIEW_CORNERS)).lib
+$(VIEW_DIR)/$(TOP)_%.spef $(VIEW_DIR)/$(TOP)_func_%.sdc: $(VIEW_DIR)/$(TOP)_%.lib
 	@test -f $@
 
-$(VIEW_DIR)/$(TOP)_shift.sdc: $(VIEW_INPUTS) $(VIEW_DIR)/shift.sdc
-	VIEW_CORNER=$(firstword $(VIEW_CORNERS)) VIEW_MODE=shift $(LAYOUT_ENV) $(PNR) flow/views.tcl \
-	  > $(@D)/views_shift.log 2>&1 || { tail -20 $(@D)/views_shift.log; exit 1; }
+$(VIEW_DIR)/$(TOP)_shift_%.sdc: $(VIEW_INPUTS) $(VIEW_DIR)/shift.sdc $(VIEW_DIR)/$(TOP)_%.spef
+	VIEW_CORNER=$* VIEW_MODE=shift $(LAYOUT_ENV) $(PNR) flow/views.tcl > $(@D)/views_shift_$*.log 2>&1 \
+	  || { tail -20 $(@D)/views_shift_$*.log; exit 1; }
+
+$(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v: $(VIEW_DIR)/$(TOP)_$(firstword $(VIEW_CORNERS)).lib
+	@test -f $@
+
+# a hard link where the file system allows one, else a copy
+$(VIEW_DIR)/$(TOP).gds: $(BUILD)/final/final.gds
+	@mkdir -p $(@D)
+	ln -f $< $@ 2>/dev/null || cp $< $@
 
 .PHONY: views
-views: $(VIEW_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib) $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v \
-  $(VIEW_DIR)/$(TOP)_func.sdc $(VIEW_DIR)/$(TOP)_shift.sdc $(BUILD)/final/final.gds
-	@ls -l $(VIEW_DIR)
+views: $(VIEW_FILES)
+	@ls -l $(VIEW_FILES)
+
+# read-back of the views
+# the block's own timing of some ports on the routed database, then at each
+# corner the netlist with its parasitics and constraints, and the LEF and
+# Liberty with the block as a macro; every run must end with its pass line
+VIEW_CHECK_DIR := $(BUILD)/views_check
+VIEW_CHECK_RUNS := own:SS $(foreach corner,$(VIEW_CORNERS),netlist:$(corner) model:$(corner))
+
+.PHONY: views-check
+views-check: $(VIEW_FILES) checks/views_check.tcl
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@rm -f $(VIEW_CHECK_DIR)/*.txt
+	@failed=0; for run in $(VIEW_CHECK_RUNS); do \
+	  step=$${run%:*}; corner=$${run#*:}; log=$(VIEW_CHECK_DIR)/$${step}_$$corner.log; \
+	  CHECK_STEP=$$step VIEW_CORNER=$$corner $(LAYOUT_ENV) $(PNR) checks/views_check.tcl > $$log 2>&1; \
+	  status=$$?; grep -h "^views-check:" $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^views-check: $$step $$corner: pass" $$log; then \
+	    failed=1; echo "views-check: $$step $$corner failed (exit $$status), see $$log"; \
+	  fi; \
+	done; test $$failed -eq 0
 
 # worst sram read and write paths of a stage, setup at SS and hold at FF
 PATH_STAGE ?= final
@@ -87,3 +123,16 @@ $(BUILD)/$(PATH_STAGE)/sram_paths.txt: $(BUILD)/$(PATH_STAGE)/$(PATH_STAGE).odb 
 
 .PHONY: sram-paths
 sram-paths: $(BUILD)/$(PATH_STAGE)/sram_paths.txt
+
+# composition of a stage's netlist by class, and the paths that its hold
+# buffers serve, at FF with the routed parasitics
+COMPOSITION_STAGE ?= final
+
+$(BUILD)/$(COMPOSITION_STAGE)/composition.txt: $(BUILD)/$(COMPOSITION_STAGE)/$(COMPOSITION_STAGE).odb \
+  $(BUILD)/cts/chains.txt flow/composition.tcl $(SDC_FUNC) $(MACRO_LIBS)
+	COMPOSITION_STAGE=$(COMPOSITION_STAGE) COMPOSITION_REPORT=$@ $(LAYOUT_ENV) $(PNR) flow/composition.tcl \
+	  > $(@D)/composition.log 2>&1 || { tail -20 $(@D)/composition.log; exit 1; }
+	@cat $@
+
+.PHONY: composition
+composition: $(BUILD)/$(COMPOSITION_STAGE)/composition.txt
