@@ -366,8 +366,10 @@ so a reset always reaches them.
 The configuration registers are gated by their writes. The staged rule word's gate opens only
 in the cycle in which a first rule word is written, and a rule's gate only in the cycle in
 which its second word is written, or during a core reset. The held access registers on
-``clk_reg`` take their clock while no request is held or during a register reset, and the
-core's copy of an access only in the cycle after its synchronized request rises.
+``clk_reg`` take their clock in every cycle in which the port has no request taken, which
+includes a request that still waits for done to be seen low, and during a register reset.
+The core's copy of an access takes its clock only in the cycle after its synchronized request
+rises.
 
 The SRAM clocks are never gated. The enable of each SRAM (``ce_in``) is high in a cycle
 exactly when rank 5 holds a valid header, which is cycle t+6 for a header on the pins in
@@ -428,6 +430,56 @@ monitor is centred at 35% of the width and 60% of the height. It holds no cells 
 shapes below M5.
 
 Signals route on M1 to M7. M8 and M9 carry only power.
+
+Size
+----
+
+The placed design holds about 52,100 instances, with taps, decap and fill left out and the
+SRAMs counted apart. The plan's estimate of 50,000 counted logic, flops, clock tree and hold
+buffers. It left out the polarity inverters, because every scan flop of the kit has only an
+inverted output, and it took fewer hold buffers than the flow needs at 5% variation. The
+table gives the measured composition of the final netlist, by class (``make composition``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - instances
+     - area (um2)
+   * - logic from synthesis
+     - 15,436
+     - 2,009
+   * - polarity inverters at flop outputs
+     - 10,464
+     - 471
+   * - flops
+     - 13,934
+     - 5,079
+   * - clock gates
+     - 54
+     - 14
+   * - clock tree buffers
+     - 866
+     - 159
+   * - port buffers
+     - 1,652
+     - 152
+   * - hold buffers
+     - 6,569
+     - 489
+   * - setup and slew repair buffers and rebuilt logic
+     - 3,066
+     - 261
+   * - ties
+     - 55
+     - 2
+   * - total
+     - 52,096
+     - 8,637
+
+Scan links take 1,587 of the hold buffers, the copies between pipeline ranks 4,012 and the
+header inputs 934. Each hold buffer covers the hold skew that the 5% variation adds on the
+unshared part of the clock tree between two differently gated registers (about 16 ps at FF).
 
 Clocking
 --------
