@@ -152,6 +152,7 @@ module eumeces_prs_tb;
   // reporting
   string test_name = "";
   int errors = 0;
+  event checks_due;
 
   function automatic void finish_bench();
     if (errors == 0) $display("BENCH PASS");
@@ -375,6 +376,8 @@ module eumeces_prs_tb;
   always @(negedge clk_reg) begin
     if (port_check_on && reg_cycle >= port_quiet_until && master_idle && reg_ack !== 1'b0)
       fail($sformatf("reg_ack is %b with no request outstanding", reg_ack));
+    if (port_check_on && reg_ack === 1'b0 && reg_rdata !== '0)
+      fail($sformatf("reg_rdata is %h while reg_ack is low", reg_rdata));
   end
 
   // the tests drive the register port and the resets through a process of the module,
@@ -1934,6 +1937,10 @@ module eumeces_prs_tb;
     if (headers_taken == 0 && test_name != "registers") fail("no header was sent");
     $display("%s: %0d headers, %0d keys checked, %0d register accesses, %0d cycles", test_name, headers_taken,
              keys_seen, reg_accesses, cycle);
+
+    // a bench that instantiates this one reports its own checks here, before the verdict
+    -> checks_due;
+    @(negedge clk_core);
     finish_bench();
   end
 
