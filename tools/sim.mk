@@ -54,3 +54,26 @@ scan-check: $(CELL_MODELS) $(SCAN_NETLIST) $(SCAN_CHAINS)
 	    grep -q "^scan shift: 0 chains failed" $(SCAN_DIR)/shift.log || shifted=1; \
 	  fi; \
 	  test $$traced -eq 0 -a $$shifted -eq 0
+
+# clock-gate and sram enables
+# a bench around the sign-off bench probes the gate cells and the srams and
+# holds every enable to the specification in every cycle of every run, on the
+# rtl or on ENABLE_NETLIST
+ENABLE_NETLIST ?=
+ENABLE_RUNS := $(shell python3 -c 'import json; print(" ".join(arg.split("=")[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
+ENABLE_DIR = $(CHECKS_DIR)/enable_$(if $(ENABLE_NETLIST),$(basename $(notdir $(ENABLE_NETLIST))),rtl)
+ENABLE_SOURCES = $(or $(ENABLE_NETLIST),$(RTL)) model/prs_model_pkg.sv tb/eumeces_prs_tb.sv tb/prs_enable_tb.sv
+ENABLE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+.PHONY: enable-check
+enable-check: $(CELL_MODELS) $(ENABLE_NETLIST)
+	@mkdir -p $(ENABLE_DIR)
+	@test -n "$(ENABLE_RUNS)" || { echo "enable check: no bench runs in design.json"; exit 1; }
+	@failed=0; for run in $(ENABLE_RUNS); do \
+	  log=$(ENABLE_DIR)/$$run.log; \
+	  $(SIM_CHECK) $(ENABLE_SOURCES) --top prs_enable_tb +test=$$run +period_ns=$(ENABLE_PERIOD) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] || [ "$$(tail -1 $$log)" != "BENCH PASS" ] || grep -q "BENCH FAIL" $$log; then \
+	    failed=1; echo "enable check: $$run failed (exit $$status), see $$log"; \
+	  else grep -h "enables of" $$log; fi; \
+	done; test $$failed -eq 0
