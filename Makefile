@@ -61,11 +61,12 @@ signoff: $(SYNTH_DIR)/netlist.v $(BUILD)/final/final.def $(BUILD)/final/final.gd
 	$(call signoff_run)
 	$(MAKE) --no-print-directory own-checks
 
-# the project's own checks of the final design: reset from unknown, a shift
-# through every chain of the final netlist, and the floorplan targets of the
-# placed and of the routed design
+# the project's own checks of the final design: reset from unknown, the clock
+# gate and sram enables, a shift through every chain of the final netlist, and
+# the floorplan targets of the placed and of the routed design
 own-checks: $(BUILD)/final/final.v
 	$(MAKE) --no-print-directory reset-check
+	$(MAKE) --no-print-directory enable-check ENABLE_NETLIST=$(BUILD)/final/final.v
 	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(BUILD)/final/final.v SCAN_CHAINS=$(BUILD)/cts/chains.txt
 	$(MAKE) --no-print-directory floorplan-check
 	$(LAYOUT_ENV) FLOORPLAN_FINAL=1 tclsh checks/floorplan_check.tcl $(BUILD)/final/final.def
@@ -73,7 +74,7 @@ own-checks: $(BUILD)/final/final.v
 # ci
 # steps run in order and stop at the first failure, since later ones read
 # what earlier ones build
-CI_STEPS ?= bench reset-check $(PLACED_STAGE) placed-checks $(EQUIV_STEP) early $(FLOORPLAN_CHECK) scan-check
+CI_STEPS ?= bench enable-check reset-check $(PLACED_STAGE) placed-checks $(EQUIV_STEP) early $(FLOORPLAN_CHECK) scan-check
 
 ci:
 	@passed=0; failed=0; left="$(CI_STEPS)"; \
