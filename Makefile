@@ -9,8 +9,11 @@ SDC_SHIFT := constraints/shift.sdc
 MACROS := fakeram7_64x28 fakeram7_64x21
 MACRO_LIBS := $(MACROS:%=$(BUILD)/lib/%.lib)
 
-# trial builds name their own report folder in SIGNOFF_OUT
-signoff_run = signoff run -j $(THREADS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)$(1)) signoff/$(TOP).toml
+# trial builds name their own report folder in SIGNOFF_OUT; a release run adds
+# --release --record in SIGNOFF_FLAGS
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_FLAGS ?=
+signoff_run = signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)$(1)) signoff/$(TOP).toml
 
 # the layout stage whose netlist and DEF the CI checks
 PLACED_STAGE ?= place_opt

@@ -59,7 +59,7 @@ VIEW_DIR := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_INPUTS := flow/views.tcl flow/view_lef.tcl $(ROUTE_SETTINGS) $(BUILD)/final/final.odb
-VIEW_FILES := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v \
+VIEW_FILES := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_chains.txt \
   $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib $(VIEW_DIR)/$(TOP)_$(corner).spef \
     $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode)_$(corner).sdc))
 
@@ -80,6 +80,11 @@ $(VIEW_DIR)/$(TOP)_shift_%.sdc: $(VIEW_INPUTS) $(VIEW_DIR)/shift.sdc $(VIEW_DIR)
 
 $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v: $(VIEW_DIR)/$(TOP)_$(firstword $(VIEW_CORNERS)).lib
 	@test -f $@
+
+# the scan chains in the order of the final netlist, from scan_in to scan_out
+$(VIEW_DIR)/$(TOP)_chains.txt: $(BUILD)/cts/chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
 
 # a hard link where the file system allows one, else a copy
 $(VIEW_DIR)/$(TOP).gds: $(BUILD)/final/final.gds
