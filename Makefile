@@ -9,8 +9,9 @@ SDC_SHIFT := constraints/shift.sdc
 MACROS := fakeram7_64x28 fakeram7_64x21
 MACRO_LIBS := $(MACROS:%=$(BUILD)/lib/%.lib)
 
-# trial builds name their own report folder in SIGNOFF_OUT; a release run adds
-# --release --record in SIGNOFF_FLAGS
+# trial builds name their own report folder in SIGNOFF_OUT. SIGNOFF_FLAGS takes
+# --record for the run that writes runs/signoff.csv, or --release for the run
+# that compares with it; the command refuses both at once
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 signoff_run = signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)$(1)) signoff/$(TOP).toml
@@ -89,3 +90,7 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# excerpts of the sign-off's worst paths, for the run records
+runs/worst-paths.txt: scripts/worst_paths.py $(SIGNOFF_DIR)/report.json
+	python3 scripts/worst_paths.py $(SIGNOFF_DIR)/timing $@

@@ -1,112 +1,280 @@
 Integration notes
 =================
 
-These notes are for the chip team that places eight copies of ``eumeces_prs`` (an ingress and
-an egress parser in each of four pipes). The block's function, ports and registers are given
-in the specification and the interface specification.
+The chip places eight copies of ``eumeces_prs``, an ingress and an egress parser in each of
+its four pipes. Each copy takes the header window from the header FIFO, which abuts its west
+edge, and sends its key to the match stage, one block to the east. Function, ports and
+registers are given in the specification and the interface specification.
 
 Views
 -----
 
-``make views`` writes the hand-off views from the final database into
-``build/eumeces_prs/views``. None of them is committed, since each is rebuilt from the
-repository.
+``make views`` builds the hand-off set of the final layout into ``build/eumeces_prs/views``,
+and ``make views-check`` reads it back as the chip would. Nothing of it is committed, since
+each file is rebuilt from the repository.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - contents
-   * - GDS
-     - the block with the kit's cells as instances, pins on their drawn layers
-   * - LEF
-     - the abstract, pins and obstructions on M1 to M7, supply straps on M8 and M9
-   * - Liberty
-     - one timing model for each corner (SS, TT, FF), each written in a session of its own
-       from constraints without a driving cell, so no corner borrows another's delays
-   * - netlist
-     - the final Verilog netlist with scan stitched
-   * - SPEF
-     - one for each corner
-   * - SDC
-     - the functional and scan shift constraints
+   * - ``eumeces_prs.gds``
+     - the merged layout, the kit's cells included, the SRAMs as their LEF abstracts
+   * - ``eumeces_prs.lef``
+     - the abstract: pins, obstructions on M1 to M7, VDD and VSS straps on M8 and M9
+   * - ``eumeces_prs_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing models of the functional mode, each written in a session of its own
+   * - ``eumeces_prs.v``
+     - the final netlist with scan, without taps and fill
+   * - ``eumeces_prs_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics (the kit has one set of extraction rules, so the three are equal)
+   * - ``eumeces_prs_func_SS.sdc`` and the other five
+     - the constraints of each mode at each corner, standing alone
+   * - ``eumeces_prs_chains.txt``
+     - the scan chains in order from ``scan_in`` to ``scan_out``
 
-Placement and pins
-------------------
+The timing models were written without a driving cell and without the block's 5% variation
+on their arcs, so the chip applies its own variation to them. ``make views-check`` compares
+the SS model with the block's own timing of 19 ports at up to 2 ps apart. It found 0.62 ps at
+most on the signed-off layout.
 
-The block is a rectangle 1.2 times as wide as it is high. The header pins face the header
-FIFO, which abuts the west edge, in byte order from the north. The key pins face east towards
-the match stage, the register port, clocks and resets sit at the middle of the south edge, and
-the scan pins on the north edge. 520 header pins stand on M4 at 0.096 um and 520 on M6 at
-0.128 um, so the abutting block must reach both layers.
+Pins
+----
 
-A 20 x 20 um keep-out for the chip's voltage and thermal monitor is centred at 35% of the
-block's width and 60% of its height. It holds no cells and no shapes below M5. Wires on M5 to
-M7 cross it, and the M5 to M9 grid runs over it.
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - pitch
+     - span (um from the lower-left corner)
+   * - west
+     - ``hdr_data``, 520 pins in byte order from the north
+     - M4
+     - 0.096 um
+     - 38.2 to 88.0
+   * - west
+     - ``hdr_data``, the other 504 pins, then ``hdr_valid``, ``hdr_port``, ``hdr_len``
+     - M6
+     - 0.128 um, between the M6 straps
+     - 22.0 to 104.1
+   * - east
+     - ``key_valid``, ``key_type``, ``key_status``, ``key_profile``, ``key_offsets``,
+       ``key_data``
+     - M4
+     - 0.192 um
+     - 18.0 to 108.3
+   * - south
+     - ``clk_core``, ``clk_reg``, ``rst_core_n``, ``rst_reg_n``, ``reg_*``
+     - M5
+     - 0.192 um
+     - 66.3 to 84.5
+   * - north
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - M5
+     - 2.304 um between chains
+     - 20.3 to 131.4
+
+The block is 150.93 x 126.09 um. Its core is 148.77 x 123.93 um, inset by 1.08 um on every
+side.
 
 Port timing
 -----------
+
+Every port budget counts from the mean arrival of its clock at the block's registers, which
+the block's tree sets. The chip must deliver each clock at the pin so that this mean arrival
+lines up with its own registers, which means an insertion delay equal to the figures below.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - budget
+     - functional mode
+     - shift mode
      - driver or load
    * - ``hdr_*``
-     - input delay 330 ps of the 833 ps ``clk_core`` period
+     - input, 330 ps of the 833 ps ``clk_core`` period
+     - 4 ns of 10 ns
      - BUFx2 driver
    * - ``key_*``
-     - output delay 375 ps
+     - output, 375 ps
+     - 4 ns
      - 10 fF
    * - ``reg_*``
-     - input and output delay 2.5 ns of the 5 ns ``clk_reg`` period
+     - input and output, 2.5 ns of the 5 ns ``clk_reg`` period
+     - 4 ns of 10 ns
      - BUFx2 driver, 5 fF
    * - ``scan_*``
-     - 40% of the clock's period in both modes
+     - 40% of the clock's period
+     - 4 ns of 10 ns
      - BUFx2 driver, 5 fF
+   * - ``rst_*``
+     - asynchronous, bounded by one ``clk_core`` period into the synchronizer
+     - the same
+     - BUFx2 driver
 
-Delays count from the mean arrival of the clock at the block's registers, so the chip's clock
-tree must deliver each clock at the block's pin with the insertion delay that the timing model
-gives.
+Every minimum input and output delay is 0 at the mean arrival. The tree's arrivals are from
+``make clock-report`` on the final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean insertion delay
+     - earliest to latest register
+     - port registers' largest distance from the mean
+   * - ``clk_core``
+     - SS
+     - 266.9 ps
+     - 256.6 to 292.1 ps
+     - 14.8 ps
+   * - ``clk_core``
+     - TT
+     - 196.7 ps
+     - 187.6 to 213.1 ps
+     - 10.3 ps
+   * - ``clk_core``
+     - FF
+     - 157.2 ps
+     - 149.1 to 168.5 ps
+     - 7.5 ps
+   * - ``clk_reg``
+     - SS
+     - 143.4 ps
+     - 142.8 to 144.2 ps
+     - 0.8 ps
+   * - ``clk_reg``
+     - TT
+     - 103.4 ps
+     - 102.7 to 104.4 ps
+     - 1.0 ps
+   * - ``clk_reg``
+     - FF
+     - 81.4 ps
+     - 80.7 to 82.3 ps
+     - 0.9 ps
+
+In the view constraints every port delay counts from the clock edge at the block's clock pin.
+An input delay there is its budget plus the clock arrival at the register nearest the mean,
+and an output delay its budget less that arrival. The late arrival serves the maximum input
+and minimum output delays, and the early one the others. Each view constraints file names
+that register and its two arrivals in a comment, so there is one file for each mode and
+corner. Output paths lose the credit for the clock path that their register shares with the
+reference register, so in the views they read up to 9 ps worse than the block's own timing.
 
 Resets and power-up
 -------------------
 
-``rst_core_n`` and ``rst_reg_n`` are asynchronous, active low and independent, and each is
-synchronized inside. At power-up both must be held together for at least four cycles of both
-clocks. The register port's requester must be reset with the port and hold ``reg_req`` low
-while ``rst_reg_n`` is low.
+``rst_core_n`` and ``rst_reg_n`` are asynchronous, active low and independent. Each is
+synchronized inside by two flops of its own clock, so the internal reset starts and ends two
+rising edges after the pin changes. At power-up both are held together for at least four
+cycles of both clocks. The register port's requester is reset with the port and holds
+``reg_req`` low while ``rst_reg_n`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - at the ports
+   * - core reset
+     - ``key_valid`` stays low for every header already in the pipeline. Headers are ignored
+       until the third rising edge of ``clk_core`` at which ``rst_core_n`` is high. Rules,
+       status and control are cleared and the SRAMs keep their contents, so every header then
+       gets profile 0. An access already performed is acknowledged once, and one not yet
+       performed is performed after release. The register port keeps working.
+   * - register reset
+     - ``reg_ack`` is low from the third rising edge of ``clk_reg`` after ``rst_reg_n``
+       falls. A write in flight is performed once or not at all, and a read returns nothing.
+       Headers and keys are not affected.
 
 Power
 -----
 
 Supply enters only at the package bumps, a 40 um checkerboard of VDD and VSS with a VDD bump
-at (20, 20) um from the block's lower-left corner. The VDD bump nearest the keep-out's centre,
-at (60, 60) um, is the monitor's sense line and feeds nothing. Each other bump is assumed to
-land on the block's M9 straps of its net under a 16 um pad (40% of the bump pitch). The grid
-analysis of the block feeds each net only at those points.
+20 um in from the block's lower-left corner in both directions. The VDD bump nearest the
+keep-out's centre, at (60, 60) um, is the voltage and thermal monitor's sense line and feeds
+nothing. Every other bump is assumed to land on the block's M9 straps of its net under a
+16 um pad (40% of the bump pitch), so each feeding bump feeds its net at the 12 points of the
+M9 straps under its pad. The bump assignment used is ``doc/bumps.csv`` (position, net and
+use of every bump), and the feed points are listed in the sign-off configuration's power
+section.
 
-The bump assignment used is doc/bumps.csv (net, position and use of every bump), and the
-map of VDD drop at the estimated peak load is doc/ir_map.png. Both are generated, by ``make
-doc/bumps.csv`` and ``make doc/ir_map.png``, from the flow's grid stage and its own analysis at
-placement with assumed activity, at commit e0b8162. Sign-off's drop at the workload's
-activity is the figure in the README.
+.. list-table::
+   :header-rows: 1
 
-The block's static drop is held to 2.4% of 0.7 V at the peak workload's power, which is 3%
-at 1.25 times that power. That is the whole budget that the requirements give. A package or
-bump drop above the block adds to it, so the chip's share of the limit must come out of this
-figure if the chip team assigns one.
+   * - rail
+     - worst drop at the workload's 27.7 mW
+     - at 1.25 times that power
+     - limit at 1.25 times
+   * - VDD
+     - 8.97 mV (1.28%)
+     - 11.2 mV
+     - 21 mV
+   * - VSS
+     - 10.51 mV (1.50%)
+     - 13.1 mV
+     - 21 mV
 
-The peak workload (back-to-back minimum frames with random headers and every extractor on)
-reads every SRAM each cycle. The SRAMs have no characterized power and count 2 mW each, an
-estimate. Power figures resting on it, and every path through an SRAM, whose timing view is
-typical only, are estimates.
+These are sign-off's static drops on the routed grid at the workload's power (release run of
+the run record "Release 1.0"). Static drop is linear in current, so the figures at 1.25 times
+are the measured ones scaled by 1.25.
+
+``doc/ir_map.png`` is the peak-load map of both rails, drawn from sign-off's own voltage at
+every cell's supply pin of the routed design. It marks every bump by net and use, the
+keep-out and the SRAMs.
+
+The requirement of 21 mV per rail at 1.25 times the peak workload's power covers the whole
+path from the bump to the cells, so the block and the chip share it. The block is held to
+2.4% of 0.7 V at the workload's power, which is the whole 21 mV at 1.25 times. The block's own drop at 1.25 times is 13.1 mV on the worse rail, which leaves
+7.9 mV for the package, the bumps and whatever the chip adds above the block's M9. If the chip
+team assigns a larger share to its own levels, the block's figure above shows how much of the
+limit it uses.
+
+The peak workload is back-to-back minimum frames with random headers and every extractor
+on, and it reads every SRAM in every cycle (the testbench measured 10.00 SRAM reads a
+cycle over its workload). The SRAMs have no characterized power and count 2 mW each at that
+rate, 20 mW of the 27.7 mW, which is an estimate.
 
 Scan
 ----
 
-There are 41 chains: chains 0 to 39 on ``clk_core`` and chain 40 on ``clk_reg``, each at most
-400 flops. ``scan_en`` is held low in functional operation. In the ``shift`` mode both clocks
-run at 10 ns with ``scan_en`` high. Every flop is a scan flop without an asynchronous reset,
-and every clock gate's test enable takes ``scan_en``.
+There are 41 chains, each of at most 400 flops: chains 0 to 39 on ``clk_core`` (346 or 347
+flops each) and chain 40 on ``clk_reg`` (83 flops). ``scan_en`` is held low in functional
+operation. The ``shift`` mode runs both clocks at 10 ns with ``scan_en`` high, and every clock
+gate's test enable takes ``scan_en``, so shift reaches every flop. Every flop is a scan flop
+whose only output is inverted, so the data is inverted at every stage. The chain file of the
+views gives each chain's flops in order, by their instance names in the netlist. No chain ends
+on a synchronizer's first stage.
+
+Layout around and over the block
+--------------------------------
+
+- M8 and M9 over the block carry the chip's supply straps only. The block's own M8 and M9
+  straps are VDD and VSS pins in the LEF, at a 5 um pitch and 1.5 um wide, and the bumps land
+  on them.
+- M1 to M7 belong to the block, and the chip routes no signal over it. The keep-out is the
+  one exception.
+- The keep-out, 20 x 20 um from (43.15, 65.44) to (63.15, 85.44) um, holds no cells and no
+  shapes on M1 to M4. The chip places its voltage and thermal monitor there, wired on M1 to
+  M4 inside the keep-out. The block's M5 to M7 wires and straps cross over it.
+- The header pins must face the header FIFO and the key pins the match stage, so each copy
+  stands unrotated (R0). The mirror about the horizontal axis (MX) would keep those edges,
+  but it moves the register port to the north edge, the keep-out to 40% of the height and the
+  bumps against the grid, so the block's grid analysis and its sense-bump choice would not
+  hold. Only R0 is signed off.
+
+Estimates and what was not checked
+----------------------------------
+
+- The SRAMs have a typical view only. Their delays are derated by the kit's own corner ratios
+  (1.60 late, 0.66 early), so every path through them is an estimate.
+- SRAM power is the required estimate of 2 mW a macro at the peak rate, and the IR drop rests
+  on it.
+- The SRAMs are black boxes in DRC and LVS, taken at their LEF pins.
+- The DRC deck samples 42 of the die's 208 windows.
+- The timing models cover the functional mode. Shift timing is given by the view
+  constraints on the netlist only. The models leave out the reset pins' bounded delays, so
+  those pins are modelled tighter than the block's own constraints.
+- No chip-level route was tried against the LEF, and the LEF carries no antenna values.

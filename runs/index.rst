@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow that decided something. Slack is at the SS corner with the
 functional constraints, 5% derates and 25 ps of uncertainty, from the flow's own timer unless
-the row says sign-off. Area is standard-cell area without the macros (897 um2). Records of the
+the row says sign-off. Area is standard-cell area without the SRAMs (721 um2 for the ten of the final design). Records of the
 runs are listed below the table.
 
 .. list-table::
@@ -122,6 +122,47 @@ runs are listed below the table.
      - 8,977
      - 56,229
 
+   * - :doc:`sram-derate`
+     - 8489fc4
+     - sign-off without the function group, both modes, every corner
+     - +83.9 (SS)
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0 beyond stock rules
+     - 8,981
+     - 56,485
+   * - :doc:`hold-buffers`
+     - 5d57d7d
+     - detailed route, final
+     - +68
+     - 0
+     - repaired, 10 ps kept
+     - 0
+     - 0 router violations
+     - 8,637
+     - 52,096
+   * - :doc:`enable-checks`
+     - 9f31d89
+     - testbench, RTL and final netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4 of 4 survivors caught by the enable check
+   * - :doc:`release-1.0`
+     - 369e531
+     - sign-off PASS, both modes, every corner, from a clean checkout
+     - +80.4 (SS)
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 beyond stock rules
+     - 8,637
+     - 52,096
+
 .. toctree::
    :hidden:
 
@@ -131,3 +172,7 @@ runs are listed below the table.
    scan-chains
    first-full-pass
    second-sign-off
+   sram-derate
+   hold-buffers
+   enable-checks
+   release-1.0
