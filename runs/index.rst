@@ -162,6 +162,16 @@ runs are listed below the table.
      - 0 beyond stock rules
      - 8,637
      - 52,096
+   * - :doc:`release-1.0` (release run)
+     - 34ca2eb (v1.0)
+     - sign-off PASS with the release bars, figures equal to the recorded run
+     - +80.4 (SS)
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 beyond stock rules
+     - 8,637
+     - 52,096
 
 .. toctree::
    :hidden:

@@ -73,6 +73,24 @@ grew from 20.9 to 34.5 ps with the layout rebuilt at commit 8489fc4 and stayed a
 port registers stay within 14.6 ps of the mean, inside the 30 ps that sign-off allows. The
 cause of the larger skew was not analysed.
 
+Release run
+-----------
+
+The release commit 34ca2eb, tagged ``v1.0``, adds only these records and documents to commit
+369e531. It was cloned into an empty folder with the locked limits beside it, built by
+``make`` and signed off by ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release``, which
+applies the release bars and compares the figures with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... setup_slack_ns=0.080373 hold_slack_ns=0.007917 ... power_mw=27.654 ... throughput_gpps=1.2005 die_aspect=1.197
+   SIGNOFF PASS eumeces_prs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equals the recorded run's. The own checks and the views check passed again with
+the same lines as above.
+
 Power and IR drop
 -----------------
 

@@ -17,10 +17,11 @@ The picture is the signed-off layout of commit 369e531, its standard cells colou
 SRAMs along the north and south edges, the keep-out and the pin edges. It is drawn by
 `make doc/layout.png` (flow/unit_picture.py).
 
-**Signed off, release 1.0.** `signoff run` gave SIGNOFF PASS on the layout of commit 369e531, built
-from a clean checkout by `make` and `make signoff` (run record "Release 1.0" in
-[runs/](runs/index.rst)), and the project's own checks passed on the same design. The commit
-tagged `v1.0` holds the same design files and adds its records. No item is pending.
+**Signed off, release 1.0.** Release 1.0 is commit 34ca2eb, tagged `v1.0`. From a clean
+checkout of it, `make` and `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS in both
+modes at every corner, with every figure equal to the recorded run of commit 369e531 that
+the table below gives, and the project's own checks and the views check passed on the same
+design (run record "Release 1.0" in [runs/](runs/index.rst)). No item is pending.
 
 ## Targets and results
 
