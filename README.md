@@ -6,10 +6,10 @@ window, find Ethernet, up to two VLAN tags, up to three MPLS labels, IPv4 or IPv
 UDP, select one of 64 profiles by 16 ternary rules, extract four user-defined 16-bit fields and
 pack a 384-bit lookup key, which leaves exactly 12 cycles later. Ten SRAMs hold the extractor
 templates and key layouts, and a four-phase register port on a 200 MHz clock writes and reads
-them. The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), the review of the plan is
-[doc/design_review.rst](doc/design_review.rst), and the notes for the chip team are
-[doc/integration.rst](doc/integration.rst).
+them. The design is described in the [specification](doc/spec.rst), its ports and registers in the
+[interface specification](doc/interface.rst), the review of the plan in the
+[design review](doc/design_review.rst), and the chip team's part in the
+[integration notes](doc/integration.rst).
 
 ![final layout](doc/layout.png)
 
@@ -58,8 +58,8 @@ SPEF at each corner, the SDC of each mode at each corner, the scan chain order),
 read-back check and the clock report. `make signoff` runs the sign-off command on that build
 and then the project's own checks of the final design. The peak-load IR map is
 [doc/ir_map.png](doc/ir_map.png) and the bump assignment used is
-[doc/bumps.csv](doc/bumps.csv). The release notes are
-[doc/release-1.0.rst](doc/release-1.0.rst).
+[doc/bumps.csv](doc/bumps.csv). The [release notes](doc/release-1.0.rst) give what release 1.0
+holds.
 
 ## What is closed and what is open
 
@@ -101,7 +101,7 @@ Open:
 
 Required: the `signoff` command (the project's sign-off; only its SIGNOFF PASS counts as signed
 off), the synthesis, layout, simulation and equivalence tools named in
-[tools/README.rst](tools/README.rst) with their versions, and the open tools KLayout (GDS
+[tools notes](tools/README.rst) with their versions, and the open tools KLayout (GDS
 merge), OpenROAD (placement-stage pictures), Python 3 with numpy and ImageMagick with the
 DejaVu fonts (hand-off pictures), make and Tcl.
 
