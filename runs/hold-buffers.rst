@@ -15,7 +15,7 @@ Composition
 
    * - class
      - e0b8162
-     - leaf order (5d57d7d)
+     - leaf order (62196c2)
    * - logic from synthesis
      - 15,476
      - 15,436
@@ -108,7 +108,7 @@ stitch's for the own scan check.
 
    * - figure
      - SRAM derate only (8489fc4)
-     - leaf order (5d57d7d)
+     - leaf order (62196c2)
    * - scan links across gates
      - 6,034 (in e0b8162)
      - 1,914

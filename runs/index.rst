@@ -133,7 +133,7 @@ runs are listed below the table.
      - 8,981
      - 56,485
    * - :doc:`hold-buffers`
-     - 5d57d7d
+     - 62196c2
      - detailed route, final
      - +68
      - 0
