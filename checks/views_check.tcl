@@ -1,7 +1,15 @@
 source flow/settings.tcl
 source flow/settings_route.tcl
-set step $::env(CHECK_STEP)
+set run $::env(CHECK_STEP)
 set corner $::env(VIEW_CORNER)
+lassign [split $run -] step mode
+if {$mode eq ""} {
+  set mode func
+}
+if {$mode ni {func shift}} {
+  puts "views-check: $run $corner: unknown mode $mode"
+  exit 1
+}
 set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$build_dir/views"}]
 set check_dir [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : "$build_dir/views_check"}]
 file mkdir $check_dir
@@ -14,10 +22,10 @@ proc fault {text} {
 
 proc finish {} {
   if {$::faults > 0} {
-    puts "views-check: $::step $::corner: $::faults faults"
+    puts "views-check: $::run $::corner: $::faults faults"
     exit 1
   }
-  puts "views-check: $::step $::corner: pass"
+  puts "views-check: $::run $::corner: pass"
   exit 0
 }
 
@@ -38,20 +46,45 @@ proc write_lines {path lines} {
   close $file
 }
 
-# ports whose timing the model must reproduce, at SS, with the tolerance in ps
-set compared_ports {
-  hdr_valid hdr_data[0] hdr_data[511] hdr_data[1023] hdr_len[6] hdr_port[0]
-  key_valid key_data[0] key_data[383] key_offsets[55] key_profile[5] key_type[0]
-  reg_req reg_write reg_addr[0] reg_wdata[31] reg_ack reg_rdata[0] reg_rdata[31]
+# ports whose timing the model must reproduce, each with the clock that
+# times it, the corners compared and the tolerance in ps
+if {$mode eq "func"} {
+  set compared_ports {}
+  foreach name {
+    hdr_valid hdr_data[0] hdr_data[511] hdr_data[1023] hdr_len[6] hdr_port[0]
+    key_valid key_data[0] key_data[383] key_offsets[55] key_profile[5] key_type[0]
+    reg_req reg_write reg_addr[0] reg_wdata[31] reg_ack reg_rdata[0] reg_rdata[31]
+  } {
+    lappend compared_ports [list $name [expr {[string match reg_* $name] ? "clk_reg" : "clk_core"}]]
+  }
+  set compared_corners SS
+} else {
+  # every chain's ports from the chain file, and scan_en against each clock
+  set compared_ports {}
+  set chain_clocks {}
+  foreach line [read_lines $view_dir/${top}_chains.txt] {
+    if {[regexp {^chain \d+ clock (\S+) length \d+ in (\S+) out (\S+)$} $line -> clock scan_in scan_out]} {
+      lappend compared_ports [list $scan_in $clock] [list $scan_out $clock]
+      dict set chain_clocks $clock 1
+    }
+  }
+  if {[llength $compared_ports] == 0} {
+    fault "the chain file names no chain"
+  }
+  foreach clock [dict keys $chain_clocks] {
+    lappend compared_ports [list $scan_en_port $clock]
+  }
+  set compared_corners $view_corners
 }
 set timing_tolerance 2.0
-set compared_loads {key_* 10 reg_ack 5 reg_rdata* 5}
+set compared_loads {key_* 10 reg_ack 5 reg_rdata* 5 scan_out* 5}
 
 # check conditions
 # both sessions time the compared ports alike: zero uncertainty, a delay of 0
 # from the clock's edge at its port, the BUFx2 driver of the budgets and the
-# same loads, so the slack of each is the port's own timing
-proc compared_slacks {} {
+# same loads, so the slack of each is the port's own timing. an input is
+# timed into the registers of its own clock only
+proc compared_slacks {ports} {
   foreach clock [all_clocks] {
     set_clock_uncertainty 0 $clock
   }
@@ -59,26 +92,26 @@ proc compared_slacks {} {
     set_load $load [get_ports $pattern]
   }
   set lines {}
-  foreach name $::compared_ports {
+  foreach entry $ports {
+    lassign $entry name clock
     set port [get_ports -quiet $name]
     if {$port eq ""} {
-      lappend lines "$name max none" "$name min none"
+      lappend lines "$name $clock max none" "$name $clock min none"
       continue
     }
-    set clock [expr {[string match reg_* $name] ? "clk_reg" : "clk_core"}]
     if {[get_property $port direction] eq "input"} {
       set_input_delay -clock $clock 0 $port
-      set direction from
+      set ends [list -from $port -to [get_clocks $clock]]
     } else {
       set_output_delay -clock $clock 0 $port
-      set direction to
+      set ends [list -to $port]
     }
     foreach delay {max min} {
-      set paths [find_timing_paths -$direction $port -path_delay $delay]
+      set paths [find_timing_paths {*}$ends -path_delay $delay]
       if {[llength $paths] == 0} {
-        lappend lines "$name $delay none"
+        lappend lines "$name $clock $delay none"
       } else {
-        lappend lines [format "%s %s %.2f" $name $delay [get_property [lindex $paths 0] slack]]
+        lappend lines [format "%s %s %s %.2f" $name $clock $delay [get_property [lindex $paths 0] slack]]
       }
     }
   }
@@ -86,25 +119,39 @@ proc compared_slacks {} {
 }
 
 # the block's own timing
-# the routed database under the block's own constraints, at SS
+# the routed database under the block's own constraints of the mode
 if {$step eq "own"} {
   foreach lib [concat [corner_libs $corner] $macro_libs] {
     read_liberty $lib
   }
   read_db $build_dir/final/final.odb
   set ::clock_tree_built 1
-  read_sdc $func_sdc
+  read_sdc [expr {$mode eq "func" ? $func_sdc : "constraints/$mode.sdc"}]
   set_propagated_clock [all_clocks]
   source $platform_dir/setRC.tcl
   extract_parasitics -ext_model_file $rc_rules
-  write_spef $check_dir/own_$corner.spef
-  read_spef $check_dir/own_$corner.spef
+  set own_spef $check_dir/own_${mode}_$corner.spef
+  write_spef $own_spef
+  read_spef $own_spef
+  file delete $own_spef
   set clocks {}
   foreach clock [all_clocks] {
     lappend clocks "[get_name $clock] [get_property $clock period] [get_full_name [get_property $clock sources]]"
   }
-  write_lines $check_dir/clocks.txt $clocks
-  write_lines $check_dir/own_$corner.txt [compared_slacks]
+  write_lines $check_dir/clocks_$mode.txt $clocks
+
+  # scan_en is held in shift and has no arcs there, so it is timed last, with
+  # the case analysis released as in the model's session
+  set held_ports [lsearch -all -inline -index 0 -exact $compared_ports $scan_en_port]
+  set slacks [compared_slacks [lsearch -all -inline -index 0 -not -exact $compared_ports $scan_en_port]]
+  if {[llength $held_ports] > 0} {
+    unset_case_analysis [get_ports $scan_en_port]
+    lappend slacks {*}[compared_slacks $held_ports]
+  }
+  write_lines $check_dir/own_${mode}_$corner.txt $slacks
+  if {$mode ne "func"} {
+    finish
+  }
 
   # keep-out from the settings, as the floorplan places it
   set block [ord::get_db_block]
@@ -117,7 +164,6 @@ if {$step eq "own"} {
   set half [expr {$keepout_size / 2.0}]
   write_lines $check_dir/keepout.txt [list [format "%.3f %.3f %.3f %.3f" [expr {$center_x - $half}] \
     [expr {$center_y - $half}] [expr {$center_x + $half}] [expr {$center_y + $half}]]]
-  file delete $check_dir/own_$corner.spef
   finish
 }
 
@@ -206,7 +252,8 @@ if {$step eq "model"} {
     fault "the LEF has no block $top"
     finish
   }
-  read_liberty $view_dir/${top}_$corner.lib
+  set model [expr {$mode eq "func" ? "${top}_$corner" : "${top}_${mode}_$corner"}]
+  read_liberty $view_dir/$model.lib
   read_liberty [lindex [corner_libs $corner] [lsearch -glob [corner_libs $corner] *INVBUF_RVT*]]
 
   # a chip with the block as its one instance, ports named as the block's
@@ -249,13 +296,13 @@ if {$step eq "model"} {
   if {$instance eq "NULL" || [[$instance getMaster] getName] ne $top} {
     fault "u_block is not an instance of the LEF's $top"
   }
-  if {[get_lib_cells -quiet ${top}_$corner/$top] eq ""} {
-    fault "the Liberty has no cell $top"
+  if {[get_lib_cells -quiet $model/$top] eq ""} {
+    fault "the Liberty $model has no cell $top"
     finish
   }
 
   # pin names and directions in LEF, Liberty and netlist
-  set file [open $view_dir/${top}_$corner.lib]
+  set file [open $view_dir/$model.lib]
   set lib_text [read $file]
   close $file
   set lib_ports [lmap {match name direction} [regexp -all -inline {pin\("([^"]+)"\)\s*\{\s*direction\s*:\s*(\w+)} $lib_text] {
@@ -273,6 +320,66 @@ if {$step eq "model"} {
     }
   }
   puts "views-check: [llength $lef_ports] LEF pins, [llength $lib_ports] Liberty pins, [llength $netlist_ports] netlist ports"
+
+  # port timing of the model against the block's own
+  if {$corner in $compared_corners} {
+    set own {}
+    foreach line [read_lines $check_dir/own_${mode}_$corner.txt] {
+      lassign $line name clock delay slack
+      dict set own "$name $clock $delay" $slack
+    }
+    foreach line [read_lines $check_dir/clocks_$mode.txt] {
+      lassign $line name period source
+      create_clock -name $name -period $period [get_ports $source]
+    }
+    set_propagated_clock [all_clocks]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
+    # the chip's variation is the block's own, and the model's clock to output
+    # arcs are written without it, so the block's design-wide derates apply
+    set file [open $view_dir/${top}_${mode}_$corner.sdc]
+    set derates [regexp -all -inline -line {^set_timing_derate -(?:early|late) -(?:cell|net)_delay [0-9.]+$} [read $file]]
+    close $file
+    if {[llength $derates] != 4} {
+      fault "the $mode constraints have [llength $derates] design-wide derates, not 4"
+    }
+    foreach derate $derates {
+      {*}$derate
+    }
+
+    # every compared arc in a table in the log, the worst in the summary
+    set worst ""
+    set worst_difference 0.0
+    puts [format "%-16s %-8s %-4s %10s %10s %8s" port clock path own_ps model_ps diff_ps]
+    foreach line [compared_slacks $compared_ports] {
+      lassign $line name clock delay model_slack
+      set key "$name $clock $delay"
+      set own_slack [expr {[dict exists $own $key] ? [dict get $own $key] : "none"}]
+      if {$own_slack eq "none" || $model_slack eq "none"} {
+        fault "$key: no path to compare (own $own_slack, model $model_slack)"
+        continue
+      }
+      set difference [expr {$model_slack - $own_slack}]
+      puts [format "%-16s %-8s %-4s %10.2f %10.2f %8.2f" $name $clock $delay $own_slack $model_slack $difference]
+      if {abs($difference) > $timing_tolerance} {
+        fault [format "%s: the model's slack is %.2f ps off the block's own" $key $difference]
+      }
+      if {$worst eq "" || abs($difference) > abs($worst_difference)} {
+        set worst $key
+        set worst_difference $difference
+      }
+    }
+    if {[dict size $own] != 2 * [llength $compared_ports]} {
+      fault "the block's own timing has [dict size $own] arcs for [llength $compared_ports] ports"
+    }
+    puts [format "views-check: %d arcs compared, tolerance %.1f ps, worst difference %.2f ps (%s)" \
+      [dict size $own] $timing_tolerance $worst_difference $worst]
+  }
+
+  # the LEF's geometry is checked in the functional model's run
+  if {$mode ne "func"} {
+    finish
+  }
 
   # pin sides and layers
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -381,43 +488,6 @@ if {$step eq "model"} {
     }
   }
 
-  # port timing of the model against the block's own, at SS
-  if {$corner eq "SS"} {
-    set own [read_lines $check_dir/own_$corner.txt]
-    foreach line [read_lines $check_dir/clocks.txt] {
-      lassign $line name period source
-      create_clock -name $name -period $period [get_ports $source]
-    }
-    set_propagated_clock [all_clocks]
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-
-    # the chip's variation is the block's own, and the model's clock to output
-    # arcs are written without it, so the block's design-wide derates apply
-    set file [open $view_dir/${top}_func_$corner.sdc]
-    set derates [regexp -all -inline -line {^set_timing_derate -(?:early|late) -(?:cell|net)_delay [0-9.]+$} [read $file]]
-    close $file
-    if {[llength $derates] != 4} {
-      fault "the functional constraints have [llength $derates] design-wide derates, not 4"
-    }
-    foreach derate $derates {
-      {*}$derate
-    }
-    set model [compared_slacks]
-    puts [format "views-check: %-16s %-4s %10s %10s %8s" port path own_ps model_ps diff_ps]
-    foreach own_line $own model_line $model {
-      lassign $own_line name delay own_slack
-      lassign $model_line model_name model_delay model_slack
-      if {$own_slack eq "none" || $model_slack eq "none" || $model_name ne $name} {
-        fault "$name $delay: no path to compare (own $own_slack, model $model_slack)"
-        continue
-      }
-      set difference [expr {$model_slack - $own_slack}]
-      puts [format "views-check: %-16s %-4s %10.2f %10.2f %8.2f" $name $delay $own_slack $model_slack $difference]
-      if {abs($difference) > $timing_tolerance} {
-        fault [format "%s %s: the model's slack is %.2f ps off the block's own" $name $delay $difference]
-      }
-    }
-  }
   finish
 }
 

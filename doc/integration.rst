@@ -24,6 +24,9 @@ each file is rebuilt from the repository.
      - the abstract: pins, obstructions on M1 to M7, VDD and VSS straps on M8 and M9
    * - ``eumeces_prs_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing models of the functional mode, each written in a session of its own
+   * - ``eumeces_prs_shift_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing models of the shift mode, with the same cell name, each written in a session of
+       its own
    * - ``eumeces_prs.v``
      - the final netlist with scan, without taps and fill
    * - ``eumeces_prs_SS.spef``, ``_TT.spef``, ``_FF.spef``
@@ -34,9 +37,17 @@ each file is rebuilt from the repository.
      - the scan chains in order from ``scan_in`` to ``scan_out``
 
 The timing models were written without a driving cell and without the block's 5% variation
-on their arcs, so the chip applies its own variation to them. ``make views-check`` compares
-the SS model with the block's own timing of 19 ports at up to 2 ps apart. It found 0.62 ps at
-most on the signed-off layout.
+on their arcs, so the chip applies its own variation to them. The shift mode holds ``scan_en``
+at 1, which would leave it without arcs, so the shift models were written with that case
+analysis released. They carry the setup and hold of ``scan_en`` against both clocks, besides
+the setup and hold of every ``scan_in`` and the clock to output of every ``scan_out`` against
+its chain's clock.
+
+``make views-check`` compares the functional SS model with the block's own timing of 19 ports,
+and each shift model with the block's own shift timing of every chain's ``scan_in`` and
+``scan_out`` and of ``scan_en`` (168 arcs a corner), at up to 2 ps apart. On the final layout
+it found at most 0.62 ps for the functional model, and 0.47, 0.64 and 0.59 ps for the shift
+models at SS, TT and FF.
 
 Pins
 ----
@@ -274,7 +285,7 @@ Estimates and what was not checked
   on it.
 - The SRAMs are black boxes in DRC and LVS, taken at their LEF pins.
 - The DRC deck samples 42 of the die's 208 windows.
-- The timing models cover the functional mode. Shift timing is given by the view
-  constraints on the netlist only. The models leave out the reset pins' bounded delays, so
-  those pins are modelled tighter than the block's own constraints.
+- The shift models are compared at the scan ports only. Their other arcs are those of the
+  same paths at the 10 ns shift clocks. The models leave out the reset pins' bounded delays,
+  so those pins are modelled tighter than the block's own constraints.
 - No chip-level route was tried against the LEF, and the LEF carries no antenna values.

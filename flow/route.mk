@@ -51,17 +51,18 @@ $(BUILD)/$(CLOCK_STAGE)/clock_report.txt: $(BUILD)/$(CLOCK_STAGE)/$(CLOCK_STAGE)
 clock-report: $(BUILD)/$(CLOCK_STAGE)/clock_report.txt
 
 # hand-off views
-# Liberty, SPEF and standalone constraints at each corner in a session of its
-# own, from constraints without the driving cells, which the timing model would
-# count into every arc. the LEF abstract and the netlist come from the first
-# corner's session, the GDS is the final one
+# Liberty, SPEF and standalone constraints at each corner and mode in a session
+# of its own, from constraints without the driving cells, which the timing
+# model would count into every arc. the LEF abstract and the netlist come from
+# the first corner's functional session, the GDS is the final one
 VIEW_DIR := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_INPUTS := flow/views.tcl flow/view_lef.tcl $(ROUTE_SETTINGS) $(BUILD)/final/final.odb
+SHIFT_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_shift_$(corner).lib)
 VIEW_FILES := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_chains.txt \
   $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib $(VIEW_DIR)/$(TOP)_$(corner).spef \
-    $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode)_$(corner).sdc))
+    $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode)_$(corner).sdc)) $(SHIFT_MODELS)
 
 $(VIEW_DIR)/func.sdc $(VIEW_DIR)/shift.sdc: $(VIEW_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
@@ -77,6 +78,10 @@ $(VIEW_DIR)/$(TOP)_%.spef $(VIEW_DIR)/$(TOP)_func_%.sdc: $(VIEW_DIR)/$(TOP)_%.li
 $(VIEW_DIR)/$(TOP)_shift_%.sdc: $(VIEW_INPUTS) $(VIEW_DIR)/shift.sdc $(VIEW_DIR)/$(TOP)_%.spef
 	VIEW_CORNER=$* VIEW_MODE=shift $(LAYOUT_ENV) $(PNR) flow/views.tcl > $(@D)/views_shift_$*.log 2>&1 \
 	  || { tail -20 $(@D)/views_shift_$*.log; exit 1; }
+
+# the shift models are named, since the functional models' pattern matches them too
+$(SHIFT_MODELS): $(VIEW_DIR)/$(TOP)_shift_%.lib: $(VIEW_DIR)/$(TOP)_shift_%.sdc
+	@test -f $@
 
 $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v: $(VIEW_DIR)/$(TOP)_$(firstword $(VIEW_CORNERS)).lib
 	@test -f $@
@@ -96,11 +101,13 @@ views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
 
 # read-back of the views
-# the block's own timing of some ports on the routed database, then at each
-# corner the netlist with its parasitics and constraints, and the LEF and
-# Liberty with the block as a macro; every run must end with its pass line
+# the block's own timing of some ports on the routed database, functional at
+# SS and shift at every corner, then at each corner the netlist with its
+# parasitics and constraints, and the LEF and each mode's Liberty with the
+# block as a macro; every run must end with its pass line
 VIEW_CHECK_DIR := $(BUILD)/views_check
-VIEW_CHECK_RUNS := own:SS $(foreach corner,$(VIEW_CORNERS),netlist:$(corner) model:$(corner))
+VIEW_CHECK_RUNS := own-func:SS $(foreach corner,$(VIEW_CORNERS),own-shift:$(corner)) \
+  $(foreach corner,$(VIEW_CORNERS),netlist:$(corner) model-func:$(corner) model-shift:$(corner))
 
 .PHONY: views-check
 views-check: $(VIEW_FILES) checks/views_check.tcl

@@ -90,12 +90,20 @@ set view_file [open $view_dir/${top}_${mode}_$corner.sdc w]
 puts -nonewline $view_file $view_text
 close $view_file
 
+# timing model
+# the shift model is written with scan_en's case analysis released, because a
+# pin held at a constant has no arcs, and the chip must still time scan_en's
+# own setup and hold against both shift clocks
+set model ${top}_$corner
+if {$mode ne "func"} {
+  set model ${top}_${mode}_$corner
+  unset_case_analysis [get_ports $scan_en_port]
+}
+write_timing_model -library_name $model $view_dir/$model.lib
+
 if {$mode ne "func"} {
   exit
 }
-
-# timing model
-write_timing_model -library_name ${top}_$corner $view_dir/${top}_$corner.lib
 
 # corner-free views, from the first corner's session
 if {$corner eq [lindex $view_corners 0]} {
