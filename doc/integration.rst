@@ -34,7 +34,7 @@ each file is rebuilt from the repository.
    * - ``eumeces_prs_func_SS.sdc`` and the other five
      - the constraints of each mode at each corner, standing alone
    * - ``eumeces_prs_chains.txt``
-     - the scan chains in order from ``scan_in`` to ``scan_out``
+     - the scan chains in order from ``scan_in`` to ``scan_out``, with each flop's inversion
 
 The timing models were written without a driving cell and without the block's 5% variation
 on their arcs, so the chip applies its own variation to them. The shift mode holds ``scan_en``
@@ -255,9 +255,38 @@ There are 41 chains, each of at most 400 flops: chains 0 to 39 on ``clk_core`` (
 flops each) and chain 40 on ``clk_reg`` (83 flops). ``scan_en`` is held low in functional
 operation. The ``shift`` mode runs both clocks at 10 ns with ``scan_en`` high, and every clock
 gate's test enable takes ``scan_en``, so shift reaches every flop. Every flop is a scan flop
-whose only output is inverted, so the data is inverted at every stage. The chain file of the
-views gives each chain's flops in order, by their instance names in the netlist. No chain ends
-on a synchronizer's first stage.
+whose only output is inverted, so the data is inverted at every stage. No chain ends on a
+synchronizer's first stage.
+
+The chain file of the views is traced from the final netlist, and it is not written where the
+netlist departs from the flow's chain order. Each chain starts with a line such as
+``chain 0 clock clk_core length 346 in scan_in[0] out scan_out[0]``, which is followed by one
+line for each flop from ``scan_in`` to ``scan_out`` and a closing line for the output. Lines
+that start with ``#`` are comments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - flop line
+     - closing line
+   * - 1
+     - position, 1 next to ``scan_in``
+     - ``out``
+   * - 2
+     - instance name in the netlist, with brackets escaped by a backslash
+     - the ``scan_out`` bit
+   * - 3
+     - inversion
+     - inversion at ``scan_out``
+
+The inversion is 1 where the flop holds the complement of the bit that entered at ``scan_in``
+once it has been shifted there. It is the parity of the inverting stages between ``scan_in``
+and the flop's scan input, each earlier flop and any inverter on a link included. In the final
+netlist a few links pass through a pair of inverters and none through an odd number, so the
+inversion alternates along every chain, and the chains of 347 and 83 flops invert at
+``scan_out``. The shift check of the final netlist reads every flop's stored value during the
+shift and compares it with the pattern and this inversion.
 
 Layout around and over the block
 --------------------------------

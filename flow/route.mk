@@ -86,10 +86,12 @@ $(SHIFT_MODELS): $(VIEW_DIR)/$(TOP)_shift_%.lib: $(VIEW_DIR)/$(TOP)_shift_%.sdc
 $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v: $(VIEW_DIR)/$(TOP)_$(firstword $(VIEW_CORNERS)).lib
 	@test -f $@
 
-# the scan chains in the order of the final netlist, from scan_in to scan_out
-$(VIEW_DIR)/$(TOP)_chains.txt: $(BUILD)/cts/chains.txt
+# the scan chains as traced in the final netlist, from scan_in to scan_out,
+# with each flop's inversion; the script fails where the netlist departs from
+# the flow's chain order
+$(VIEW_DIR)/$(TOP)_chains.txt: flow/scan_chain_file.py $(BUILD)/final/final.v $(BUILD)/cts/chains.txt
 	@mkdir -p $(@D)
-	cp $< $@
+	python3 $^ $@
 
 # a hard link where the file system allows one, else a copy
 $(VIEW_DIR)/$(TOP).gds: $(BUILD)/final/final.gds
