@@ -35,21 +35,26 @@ reset-check-netlist: $(CELL_MODELS) $(RESET_NETLIST)
 
 # scan shift
 # the trace writes the chain lengths and polarities for the bench even when it
-# finds faults, so that the shift simulation shows them too
+# finds faults, so that the shift simulation shows them too. each flop's
+# inversion comes from the views' chain file for the final netlist, and from
+# the trace for an earlier one, which has no such file
 SCAN_NETLIST ?= $(BUILD)/scan/scan.v
 SCAN_CHAINS ?= $(BUILD)/scan/chains.txt
+SCAN_INVERSIONS ?= $(if $(filter $(BUILD)/final/final.v,$(SCAN_NETLIST)),$(BUILD)/views/$(TOP)_chains.txt)
 SCAN_DIR := $(CHECKS_DIR)/scan
 SCAN_PACKAGE := $(SCAN_DIR)/scan_chains_pkg.sv
+SCAN_PROBES := $(SCAN_DIR)/scan_flop_probe.sv
 
 .PHONY: scan-check
-scan-check: $(CELL_MODELS) $(SCAN_NETLIST) $(SCAN_CHAINS)
+scan-check: $(CELL_MODELS) $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_INVERSIONS)
 	@mkdir -p $(SCAN_DIR)
-	@rm -f $(SCAN_PACKAGE)
-	@python3 checks/scan_chains.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_PACKAGE) > $(SCAN_DIR)/trace.log 2>&1; \
+	@rm -f $(SCAN_PACKAGE) $(SCAN_PROBES)
+	@python3 checks/scan_chains.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_PACKAGE) $(SCAN_PROBES) \
+	  $(if $(SCAN_INVERSIONS),--inversions $(SCAN_INVERSIONS)) > $(SCAN_DIR)/trace.log 2>&1; \
 	  traced=$$?; grep -v " traced " $(SCAN_DIR)/trace.log; \
 	  shifted=1; \
 	  if [ -f $(SCAN_PACKAGE) ]; then \
-	    $(SIM_CHECK) $(SCAN_NETLIST) $(SCAN_PACKAGE) checks/scan_shift_tb.sv --top scan_shift_tb \
+	    $(SIM_CHECK) $(SCAN_NETLIST) $(SCAN_PACKAGE) $(SCAN_PROBES) checks/scan_shift_tb.sv --top scan_shift_tb \
 	      > $(SCAN_DIR)/shift.log 2>&1; shifted=$$?; tail -3 $(SCAN_DIR)/shift.log; \
 	    grep -q "^scan shift: 0 chains failed" $(SCAN_DIR)/shift.log || shifted=1; \
 	  fi; \
