@@ -61,6 +61,10 @@ module eumeces_prs #(
   logic [3:0]                     rank5_flags;
   logic [55:0]                    rank5_anchors;
   logic [PROFILE_COPIES-1:0][5:0] rank5_profile;
+  logic [383:0]                   key_data_complement;
+  logic [5:0]                     key_profile_complement;
+  logic [7:0]                     key_type_complement;
+  logic [55:0]                    key_offsets_complement;
 
   // resets and register port
   prs_control #(
@@ -144,12 +148,18 @@ module eumeces_prs #(
     .sram_rdata    (sram_rdata),
     .parity_error  (parity_error),
     .key_valid     (key_valid),
-    .key_data      (key_data),
-    .key_profile   (key_profile),
-    .key_type      (key_type),
+    .key_data      (key_data_complement),
+    .key_profile   (key_profile_complement),
+    .key_type      (key_type_complement),
     .key_status    (key_status),
-    .key_offsets   (key_offsets)
+    .key_offsets   (key_offsets_complement)
   );
+
+  // the key registers hold the complement
+  assign key_data = ~key_data_complement;
+  assign key_profile = ~key_profile_complement;
+  assign key_type = ~key_type_complement;
+  assign key_offsets = ~key_offsets_complement;
 
   // chains are stitched after placement
   assign scan_out = '0;

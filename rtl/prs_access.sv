@@ -61,10 +61,11 @@ module prs_access #(
     .gated_clk   (access_clk)
   );
 
+  // held as the complement
   always_ff @(posedge access_clk) begin
-    access_write <= held_write;
-    access_addr <= held_addr;
-    access_wdata <= held_wdata;
+    access_write <= ~held_write;
+    access_addr <= ~held_addr;
+    access_wdata <= ~held_wdata;
   end
 
   // address decode
@@ -77,13 +78,13 @@ module prs_access #(
   logic control_hit;
   logic config_hit;
 
-  assign extractor_hit = access_addr[11:9] == 3'd0 && {1'b0, access_addr[8:6]} < 4'(N_EXT);
-  assign layout_hit = access_addr[11:9] == 3'd1 && access_addr[8:6] < 3'd6;
+  assign extractor_hit = ~access_addr[11:9] == 3'd0 && {1'b0, ~access_addr[8:6]} < 4'(N_EXT);
+  assign layout_hit = ~access_addr[11:9] == 3'd1 && ~access_addr[8:6] < 3'd6;
   assign sram_hit = extractor_hit | layout_hit;
-  assign rule_hit = access_addr[11:5] == 7'h20;
-  assign status_hit = access_addr == STATUS_ADDR;
-  assign control_hit = access_addr == CONTROL_ADDR;
-  assign config_hit = access_addr == CONFIG_ADDR;
+  assign rule_hit = ~access_addr[11:5] == 7'h20;
+  assign status_hit = ~access_addr == STATUS_ADDR;
+  assign control_hit = ~access_addr == CONTROL_ADDR;
+  assign config_hit = ~access_addr == CONFIG_ADDR;
 
   // serving
 
@@ -98,9 +99,9 @@ module prs_access #(
   // sram_done comes one cycle after its access, which lets an access performed just before
   // a core reset complete during the reset instead of being asked for again
   assign sram_request = pending & sram_hit & ~core_reset;
-  assign sram_write = access_write;
-  assign sram_addr = access_addr;
-  assign sram_wdata = access_wdata;
+  assign sram_write = ~access_write;
+  assign sram_addr = ~access_addr;
+  assign sram_wdata = ~access_wdata;
 
   // done is not cleared by a core reset, and falls only with the synchronized request
   always_ff @(posedge clk) begin
@@ -109,17 +110,17 @@ module prs_access #(
 
   // rules
 
-  assign rule_write = serve_here & access_write & rule_hit;
-  assign rule_index = access_addr[4:1];
-  assign rule_word = access_addr[0];
-  assign rule_wdata = access_wdata;
+  assign rule_write = serve_here & ~access_write & rule_hit;
+  assign rule_index = ~access_addr[4:1];
+  assign rule_word = ~access_addr[0];
+  assign rule_wdata = ~access_wdata;
 
   // status and control
 
   logic parity_sticky;
   logic status_clear;
 
-  assign status_clear = serve_here & access_write & status_hit & access_wdata[0];
+  assign status_clear = serve_here & ~access_write & status_hit & ~access_wdata[0];
 
   always_ff @(posedge clk) begin
     parity_sticky <= ~core_reset & (parity_error | parity_sticky & ~status_clear);
@@ -128,8 +129,8 @@ module prs_access #(
   always_ff @(posedge clk) begin
     if (core_reset) begin
       parity_inject <= 1'b0;
-    end else if (serve_here && access_write && control_hit) begin
-      parity_inject <= access_wdata[0];
+    end else if (serve_here && ~access_write && control_hit) begin
+      parity_inject <= ~access_wdata[0];
     end
   end
 
@@ -163,7 +164,7 @@ module prs_access #(
   );
 
   always_ff @(posedge read_clk) begin
-    read_word <= access_write ? '0 : sram_hit ? sram_rdata : local_word;
+    read_word <= ~access_write ? '0 : sram_hit ? sram_rdata : local_word;
   end
 
 endmodule

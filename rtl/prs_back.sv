@@ -10,6 +10,8 @@ module prs_back #(
   input  logic [1023:0]                  rank5_window,
   input  logic [6:0]                     rank5_len,
   input  logic [7:0]                     rank5_port,
+
+  // held as the complement
   input  logic [7:0]                     rank5_type,
   input  logic [3:0]                     rank5_flags,
   input  logic [55:0]                    rank5_anchors,
@@ -25,6 +27,8 @@ module prs_back #(
   output logic                           parity_error,
 
   output logic                           key_valid,
+
+  // key_data, key_profile, key_type and key_offsets leave as the complement
   output logic [383:0]                   key_data,
   output logic [5:0]                     key_profile,
   output logic [7:0]                     key_type,
@@ -156,10 +160,10 @@ module prs_back #(
     rank6_window <= rank5_window;
     rank6_len <= rank5_len;
     rank6_port <= rank5_port;
-    rank6_type <= rank5_type;
-    rank6_flags <= rank5_flags;
-    rank6_anchors <= rank5_anchors;
-    rank6_profile <= rank5_profile[0];
+    rank6_type <= ~rank5_type;
+    rank6_flags <= ~rank5_flags;
+    rank6_anchors <= ~rank5_anchors;
+    rank6_profile <= ~rank5_profile[0];
   end
 
   // tables
@@ -169,7 +173,7 @@ module prs_back #(
   ) u_tables (
     .clk           (clk),
     .rank5_valid   (rank5_valid),
-    .rank5_profile (rank5_profile),
+    .rank5_profile (~rank5_profile),
     .sram_request  (sram_request),
     .sram_write    (sram_write),
     .sram_addr     (sram_addr),
@@ -183,14 +187,14 @@ module prs_back #(
     .layout_good   (layout_good)
   );
 
-  // rank 7
+  // rank 7 holds the complement, as every odd rank does up to the key registers
   always_ff @(posedge rank7_clk) begin
-    rank7_window <= rank6_window;
-    rank7_len <= rank6_len;
-    rank7_type <= rank6_type;
-    rank7_flags <= rank6_flags;
-    rank7_anchors <= rank6_anchors;
-    rank7_profile <= rank6_profile;
+    rank7_window <= ~rank6_window;
+    rank7_len <= ~rank6_len;
+    rank7_type <= ~rank6_type;
+    rank7_flags <= ~rank6_flags;
+    rank7_anchors <= ~rank6_anchors;
+    rank7_profile <= ~rank6_profile;
     rank7_template_good <= template_good;
     rank7_layout_good <= layout_good;
   end
@@ -208,13 +212,14 @@ module prs_back #(
         .template_word (template_word[e][26:0]),
         .rank7_good    (rank7_template_good[e]),
         .rank6_anchors (rank6_anchors),
-        .rank7_len     (rank7_len),
-        .rank7_window  (rank7_window),
+        .rank7_len     (~rank7_len),
+        .rank7_window  (~rank7_window),
         .field         (extracted[e]),
         .taken         (taken[e])
       );
     end else begin : g_absent
-      assign extracted[e] = '0;
+      // complement of zero
+      assign extracted[e] = '1;
     end
   end
 
@@ -227,12 +232,12 @@ module prs_back #(
     .rank6_valid            (rank6_valid),
     .rank7_valid            (rank7_valid),
     .rank8_valid            (rank8_valid),
-    .rank5_vlan_tags        (rank5_type[1:0]),
-    .rank5_l3_type          (rank5_type[5:4]),
-    .rank5_l4_type          (rank5_type[7:6]),
-    .rank5_ethertype_anchor (rank5_anchors[23:16]),
-    .rank5_l3_offset        (rank5_anchors[38:32]),
-    .rank5_l4_offset        (rank5_anchors[46:40]),
+    .rank5_vlan_tags        (~rank5_type[1:0]),
+    .rank5_l3_type          (~rank5_type[5:4]),
+    .rank5_l4_type          (~rank5_type[7:6]),
+    .rank5_ethertype_anchor (~rank5_anchors[23:16]),
+    .rank5_l3_offset        (~rank5_anchors[38:32]),
+    .rank5_l4_offset        (~rank5_anchors[46:40]),
     .rank6_window           (rank6_window),
     .rank6_port             (rank6_port),
     .rank6_type             (rank6_type),
@@ -241,8 +246,8 @@ module prs_back #(
 
   // merge
   assign source[0] = '0;
-  assign source[8:1] = extracted;
-  assign source[31:9] = fixed_field;
+  assign source[8:1] = ~extracted;
+  assign source[31:9] = ~fixed_field;
 
   for (genvar t = 0; t < 6; t++) begin : g_layout_code
     assign layout_code[t] = layout_word[t][19:0];
@@ -265,45 +270,45 @@ module prs_back #(
 
   // carried to the key
   always_ff @(posedge rank8_clk) begin
-    rank8_type <= rank7_type;
-    rank8_flags <= rank7_flags;
-    rank8_anchors <= rank7_anchors;
-    rank8_profile <= rank7_profile;
+    rank8_type <= ~rank7_type;
+    rank8_flags <= ~rank7_flags;
+    rank8_anchors <= ~rank7_anchors;
+    rank8_profile <= ~rank7_profile;
     rank8_parity <= !(&rank7_template_good) || !(&rank7_layout_good);
   end
 
   assign parity_error = rank8_valid && rank8_parity;
 
   always_ff @(posedge rank9_clk) begin
-    rank9_type <= rank8_type;
-    rank9_flags <= rank8_flags;
-    rank9_anchors <= rank8_anchors;
-    rank9_profile <= rank8_profile;
-    rank9_parity <= rank8_parity;
+    rank9_type <= ~rank8_type;
+    rank9_flags <= ~rank8_flags;
+    rank9_anchors <= ~rank8_anchors;
+    rank9_profile <= ~rank8_profile;
+    rank9_parity <= ~rank8_parity;
   end
 
   always_ff @(posedge rank10_clk) begin
-    rank10_type <= rank9_type;
-    rank10_flags <= rank9_flags;
-    rank10_anchors <= rank9_anchors;
-    rank10_profile <= rank9_profile;
-    rank10_parity <= rank9_parity;
-    rank10_taken <= taken;
+    rank10_type <= ~rank9_type;
+    rank10_flags <= ~rank9_flags;
+    rank10_anchors <= ~rank9_anchors;
+    rank10_profile <= ~rank9_profile;
+    rank10_parity <= ~rank9_parity;
+    rank10_taken <= ~taken;
   end
 
   // key output registers
   always_ff @(posedge rank11_clk) begin
-    key_profile <= rank10_profile;
-    key_type <= rank10_type;
-    key_offsets <= rank10_anchors;
-    key_taken <= rank10_taken;
-    key_flags <= {rank10_flags[3], rank10_flags[2], rank10_flags[1], rank10_parity, rank10_flags[0]};
+    key_profile <= ~rank10_profile;
+    key_type <= ~rank10_type;
+    key_offsets <= ~rank10_anchors;
+    key_taken <= ~rank10_taken;
+    key_flags <= ~{rank10_flags[3], rank10_flags[2], rank10_flags[1], rank10_parity, rank10_flags[0]};
   end
 
   always_comb begin
     key_status = '0;
-    key_status[N_EXT-1:0] = key_taken;
-    key_status[12:8] = key_flags;
+    key_status[N_EXT-1:0] = ~key_taken;
+    key_status[12:8] = ~key_flags;
   end
 
 endmodule

@@ -61,6 +61,7 @@ module prs_control #(
   logic [31:0] held_wdata;
   logic        done;
   logic [31:0] read_word;
+  logic [31:0] reg_rdata_complement;
 
   prs_reg_port u_reg_port (
     .clk        (clk_reg),
@@ -71,7 +72,7 @@ module prs_control #(
     .reg_addr   (reg_addr),
     .reg_wdata  (reg_wdata),
     .reg_ack    (reg_ack),
-    .reg_rdata  (reg_rdata),
+    .reg_rdata  (reg_rdata_complement),
     .request    (request),
     .held_write (held_write),
     .held_addr  (held_addr),
@@ -79,6 +80,8 @@ module prs_control #(
     .done       (done),
     .read_word  (read_word)
   );
+
+  assign reg_rdata = ~reg_rdata_complement;
 
   // clk_core side
 

@@ -13,6 +13,7 @@ module prs_extractor (
   input  logic [6:0]    rank7_len,
   input  logic [1023:0] rank7_window,
 
+  // held as the complement
   output logic [15:0]   field,
   output logic          taken
 );
@@ -117,17 +118,18 @@ module prs_extractor (
     end
   end
 
+  // the group is held as the complement
   always_ff @(posedge rank8_clk) begin
     rank8_candidate <= candidate;
-    rank8_group <= rank7_index[6:4];
+    rank8_group <= ~rank7_index[6:4];
     rank8_mask <= rank7_mask & {16{taken_now}};
     rank8_taken <= taken_now;
   end
 
   // byte select, second level, and mask
   always_ff @(posedge rank9_clk) begin
-    field <= rank8_candidate[rank8_group] & rank8_mask;
-    taken <= rank8_taken;
+    field <= ~(rank8_candidate[~rank8_group] & rank8_mask);
+    taken <= ~rank8_taken;
   end
 
 endmodule

@@ -18,6 +18,7 @@ module prs_fixed_fields (
   input  logic [7:0]            rank6_port,
   input  logic [7:0]            rank6_type,
 
+  // held as the complement
   output logic [31:9][15:0]     fixed_field
 );
 
@@ -191,17 +192,17 @@ module prs_fixed_fields (
     end
   end
 
-  // held to the merge
+  // held to the merge, with ranks 7 and 9 holding the complement
   always_ff @(posedge rank7_clk) begin
-    rank7_field <= field;
+    rank7_field <= ~field;
   end
 
   always_ff @(posedge rank8_clk) begin
-    rank8_field <= rank7_field;
+    rank8_field <= ~rank7_field;
   end
 
   always_ff @(posedge rank9_clk) begin
-    fixed_field <= rank8_field;
+    fixed_field <= ~rank8_field;
   end
 
 endmodule

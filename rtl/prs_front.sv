@@ -20,6 +20,8 @@ module prs_front #(
   output logic [1023:0]                  rank5_window,
   output logic [6:0]                     rank5_len,
   output logic [7:0]                     rank5_port,
+
+  // held as the complement
   output logic [7:0]                     rank5_type,
   output logic [3:0]                     rank5_flags,
   output logic [55:0]                    rank5_anchors,
@@ -66,17 +68,19 @@ module prs_front #(
     port[0] <= hdr_port;
   end
 
+  // the kit's scan flop has only an inverted output, so odd ranks hold the complement and no
+  // inverter is needed between ranks
   for (genvar rank = 1; rank < RANKS; rank++) begin : g_window
     always_ff @(posedge rank_clk[rank]) begin
-      window[rank] <= window[rank-1];
-      length[rank] <= length[rank-1];
-      port[rank] <= port[rank-1];
+      window[rank] <= ~window[rank-1];
+      length[rank] <= ~length[rank-1];
+      port[rank] <= ~port[rank-1];
     end
   end
 
-  assign rank5_window = window[RANKS-1];
-  assign rank5_len = length[RANKS-1];
-  assign rank5_port = port[RANKS-1];
+  assign rank5_window = ~window[RANKS-1];
+  assign rank5_len = ~length[RANKS-1];
+  assign rank5_port = ~port[RANKS-1];
 
   // ranks 1 to 4
 
@@ -98,12 +102,12 @@ module prs_front #(
     .anchors       (parsed_anchors)
   );
 
-  // rank 5
+  // rank 5, held as the complement
 
   always_ff @(posedge rank_clk[5]) begin
-    rank5_type <= parsed_type;
-    rank5_flags <= parsed_flags;
-    rank5_anchors <= parsed_anchors;
+    rank5_type <= ~parsed_type;
+    rank5_flags <= ~parsed_flags;
+    rank5_anchors <= ~parsed_anchors;
   end
 
   prs_rules #(

@@ -13,6 +13,7 @@ module prs_merge (
   input  logic [5:0]          rank7_good,
   input  logic [31:0][15:0]   source,
 
+  // held as the complement
   output logic [383:0]        key_data
 );
 
@@ -83,23 +84,24 @@ module prs_merge (
     rank8_code <= code;
   end
 
+  // rank 9 holds the complement
   always_ff @(posedge rank9_clk) begin
-    rank9_code <= rank8_code;
+    rank9_code <= ~rank8_code;
   end
 
   // first level: one of 16 in each half of the codes
   always_ff @(posedge rank10_clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      rank10_lower[s] <= source[{1'b0, rank9_code[s][3:0]}];
-      rank10_upper[s] <= source[{1'b1, rank9_code[s][3:0]}];
-      rank10_take_upper[s] <= rank9_code[s][4];
+      rank10_lower[s] <= source[{1'b0, ~rank9_code[s][3:0]}];
+      rank10_upper[s] <= source[{1'b1, ~rank9_code[s][3:0]}];
+      rank10_take_upper[s] <= ~rank9_code[s][4];
     end
   end
 
   // second level into the key registers
   always_ff @(posedge rank11_clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      key_data[383-16*s -: 16] <= rank10_take_upper[s] ? rank10_upper[s] : rank10_lower[s];
+      key_data[383-16*s -: 16] <= ~(rank10_take_upper[s] ? rank10_upper[s] : rank10_lower[s]);
     end
   end
 

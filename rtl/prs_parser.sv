@@ -290,6 +290,7 @@ module prs_parser (
   logic [1:0]           next_header_2;
   logic                 fragment_2;
   logic                 later_fragment_2;
+  // held as the complement
   logic [L4_PLACES-1:0] data_offset_ok_2;
 
   always_ff @(posedge rank2_clk) begin
@@ -314,7 +315,7 @@ module prs_parser (
     next_header_2 <= selected_next_header;
     fragment_2 <= selected_fragment;
     later_fragment_2 <= selected_later_fragment;
-    data_offset_ok_2 <= data_offset_ok;
+    data_offset_ok_2 <= ~data_offset_ok;
   end
 
   // rank 3: L3 outcome
@@ -412,7 +413,7 @@ module prs_parser (
     l4_code_3 <= ipv4_present ? protocol_2 : next_header_2;
     l4_index_3 <= l4_index;
     l4_place_3 <= l4_place;
-    data_offset_ok_3 <= data_offset_ok_2;
+    data_offset_ok_3 <= ~data_offset_ok_2;
   end
 
   // rank 4: L4 fields at the chosen place

@@ -8,6 +8,7 @@ module prs_reg_port (
   input  logic [11:0] reg_addr,
   input  logic [31:0] reg_wdata,
   output logic        reg_ack,
+  // held as the complement
   output logic [31:0] reg_rdata,
 
   output logic        request,
@@ -79,7 +80,7 @@ module prs_reg_port (
   );
 
   always_ff @(posedge read_clk) begin
-    reg_rdata <= acknowledge ? read_word : '0;
+    reg_rdata <= ~(acknowledge ? read_word : '0);
   end
 
 endmodule

@@ -15,6 +15,7 @@ module prs_rules #(
   input  logic [7:0]                     packet_type,
   input  logic [7:0]                     port,
   input  logic [3:0]                     flags,
+  // held as the complement
   output logic [PROFILE_COPIES-1:0][5:0] profile
 );
 
@@ -140,7 +141,7 @@ module prs_rules #(
 
   for (genvar copy = 0; copy < PROFILE_COPIES; copy++) begin : g_copy
     always_ff @(posedge rank5_clk) begin
-      profile[copy] <= chosen;
+      profile[copy] <= ~chosen;
     end
   end
 
