@@ -87,6 +87,33 @@ $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha
 	  status=$$?; tail -5 eqcheck/eqcheck.out; exit $$status
 	touch $@
 
+# rtl against the rtl of a base commit, registers paired by name
+RTL_BASE ?= 34ca2eb
+RTL_EQUIV_DIR := $(BUILD)/rtl_equivalence
+BASE_FILES = python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))'
+
+.PHONY: rtl-equivalence
+rtl-equivalence: $(MACRO_LIBS)
+	rm -rf $(RTL_EQUIV_DIR)
+	mkdir -p $(RTL_EQUIV_DIR)/base
+	@git rev-parse --verify --quiet "$(RTL_BASE)^{commit}" > /dev/null \
+	  || { echo "rtl equivalence: no commit $(RTL_BASE) in this checkout"; exit 1; }
+	git archive -o $(RTL_EQUIV_DIR)/base.tar $(RTL_BASE) design.json rtl
+	tar -xf $(RTL_EQUIV_DIR)/base.tar -C $(RTL_EQUIV_DIR)/base
+	files=$$($(BASE_FILES) $(RTL_EQUIV_DIR)/base) && \
+	  $(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) \
+	  --findings $(RTL_EQUIV_DIR)/base.findings -o $(RTL_EQUIV_DIR)/base.v $$files > $(RTL_EQUIV_DIR)/reference.log 2>&1 \
+	  || { tail -20 $(RTL_EQUIV_DIR)/reference.log; exit 1; }
+	$(SYNTH) tools/rtl_equivalence.tcl top $(TOP) base $(BUILD) folder $(RTL_EQUIV_DIR) \
+	  libraries "$(SLOW_LIBS)" rtl "$(RTL)" clocks "clk_core clk_reg" held "scan_en 0" \
+	  wall $(EQUIV_WALL) threads $(THREADS) > $(RTL_EQUIV_DIR)/gates.log 2>&1 \
+	  || { tail -20 $(RTL_EQUIV_DIR)/gates.log; exit 1; }
+	cd $(realpath $(BUILD)) && for job in own base; do \
+	  $(EQUIV) --config rtl_equivalence/$$job.yaml > rtl_equivalence/$$job.out 2>&1; status=$$?; \
+	  echo "$$job: $$(grep -h "Verdict" rtl_equivalence/$$job.out)"; \
+	  test $$status -eq 0 || exit $$status; \
+	done
+
 .PHONY: tool-versions
 tool-versions:
 	@$(TOOL_VERSIONS)
