@@ -363,6 +363,11 @@ cycle t+k and in no cycle without such a header or a reset. Extractor registers 
 valid alone, and the enable travels as data. The valid bits themselves run on the free clock,
 so a reset always reaches them.
 
+The rank gates take their clock from a single pipeline gate, not from ``clk_core`` directly.
+The pipeline gate is enabled in a cycle exactly when at least one rank gate is, which is when
+``hdr_valid`` is high on the pins, a valid header is held in any of ranks 0 to 10, or the
+internal core reset is active, so the clock tree below it stops in every other cycle.
+
 The configuration registers are gated by their writes. The staged rule word's gate opens only
 in the cycle in which a first rule word is written, and a rule's gate only in the cycle in
 which its second word is written, or during a core reset. The held access registers on

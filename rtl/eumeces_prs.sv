@@ -38,6 +38,11 @@ module eumeces_prs #(
 
   logic                           core_reset;
 
+  logic [5:0]                     front_valid;
+  logic [10:6]                    back_valid;
+  logic                           pipe_enable;
+  logic                           pipe_clk;
+
   logic                           rule_write;
   logic [3:0]                     rule_index;
   logic                           rule_word;
@@ -97,11 +102,23 @@ module eumeces_prs #(
     .parity_error  (parity_error)
   );
 
+  // the rank gates hang below this gate, so the pipeline's clock tree stops in
+  // every cycle with no header in any rank
+  assign pipe_enable = hdr_valid || |front_valid || |back_valid || core_reset;
+
+  prs_clock_gate u_pipe_gate (
+    .clk         (clk_core),
+    .enable      (pipe_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pipe_clk)
+  );
+
   // ranks 0 to 5
   prs_front #(
     .PROFILE_COPIES (PROFILE_COPIES)
   ) u_front (
     .clk           (clk_core),
+    .pipe_clk      (pipe_clk),
     .core_reset    (core_reset),
     .scan_en       (scan_en),
     .hdr_valid     (hdr_valid),
@@ -113,6 +130,7 @@ module eumeces_prs #(
     .rule_word     (rule_word),
     .rule_wdata    (rule_wdata),
     .rule_rdata    (rule_rdata),
+    .rank_valid    (front_valid),
     .rank5_valid   (rank5_valid),
     .rank5_window  (rank5_window),
     .rank5_len     (rank5_len),
@@ -129,6 +147,7 @@ module eumeces_prs #(
     .PROFILE_COPIES (PROFILE_COPIES)
   ) u_back (
     .clk           (clk_core),
+    .pipe_clk      (pipe_clk),
     .core_reset    (core_reset),
     .scan_en       (scan_en),
     .rank5_valid   (rank5_valid),
@@ -147,6 +166,7 @@ module eumeces_prs #(
     .sram_done     (sram_done),
     .sram_rdata    (sram_rdata),
     .parity_error  (parity_error),
+    .rank_valid    (back_valid),
     .key_valid     (key_valid),
     .key_data      (key_data_complement),
     .key_profile   (key_profile_complement),

@@ -3,6 +3,7 @@ module prs_back #(
   parameter int PROFILE_COPIES = 4
 ) (
   input  logic                           clk,
+  input  logic                           pipe_clk,
   input  logic                           core_reset,
   input  logic                           scan_en,
 
@@ -26,6 +27,7 @@ module prs_back #(
   output logic [31:0]                    sram_rdata,
   output logic                           parity_error,
 
+  output logic [10:6]                    rank_valid,
   output logic                           key_valid,
 
   // key_data, key_profile, key_type and key_offsets leave as the complement
@@ -112,44 +114,46 @@ module prs_back #(
     key_valid <= rank10_valid && !core_reset;
   end
 
+  assign rank_valid = {rank10_valid, rank9_valid, rank8_valid, rank7_valid, rank6_valid};
+
   // clock gates
   prs_clock_gate u_rank6_gate (
-    .clk         (clk),
+    .clk         (pipe_clk),
     .enable      (rank5_valid || core_reset),
     .test_enable (scan_en),
     .gated_clk   (rank6_clk)
   );
 
   prs_clock_gate u_rank7_gate (
-    .clk         (clk),
+    .clk         (pipe_clk),
     .enable      (rank6_valid || core_reset),
     .test_enable (scan_en),
     .gated_clk   (rank7_clk)
   );
 
   prs_clock_gate u_rank8_gate (
-    .clk         (clk),
+    .clk         (pipe_clk),
     .enable      (rank7_valid || core_reset),
     .test_enable (scan_en),
     .gated_clk   (rank8_clk)
   );
 
   prs_clock_gate u_rank9_gate (
-    .clk         (clk),
+    .clk         (pipe_clk),
     .enable      (rank8_valid || core_reset),
     .test_enable (scan_en),
     .gated_clk   (rank9_clk)
   );
 
   prs_clock_gate u_rank10_gate (
-    .clk         (clk),
+    .clk         (pipe_clk),
     .enable      (rank9_valid || core_reset),
     .test_enable (scan_en),
     .gated_clk   (rank10_clk)
   );
 
   prs_clock_gate u_rank11_gate (
-    .clk         (clk),
+    .clk         (pipe_clk),
     .enable      (rank10_valid || core_reset),
     .test_enable (scan_en),
     .gated_clk   (rank11_clk)
@@ -203,7 +207,7 @@ module prs_back #(
   for (genvar e = 0; e < 8; e++) begin : g_extractor
     if (e < N_EXT) begin : g_present
       prs_extractor u_extractor (
-        .clk           (clk),
+        .clk           (pipe_clk),
         .core_reset    (core_reset),
         .scan_en       (scan_en),
         .rank6_valid   (rank6_valid),
@@ -225,7 +229,7 @@ module prs_back #(
 
   // fixed fields
   prs_fixed_fields u_fixed_fields (
-    .clk                    (clk),
+    .clk                    (pipe_clk),
     .core_reset             (core_reset),
     .scan_en                (scan_en),
     .rank5_valid            (rank5_valid),
@@ -254,7 +258,7 @@ module prs_back #(
   end
 
   prs_merge u_merge (
-    .clk          (clk),
+    .clk          (pipe_clk),
     .core_reset   (core_reset),
     .scan_en      (scan_en),
     .rank6_valid  (rank6_valid),

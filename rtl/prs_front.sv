@@ -2,6 +2,7 @@ module prs_front #(
   parameter int PROFILE_COPIES = 4
 ) (
   input  logic                           clk,
+  input  logic                           pipe_clk,
   input  logic                           core_reset,
   input  logic                           scan_en,
 
@@ -16,6 +17,7 @@ module prs_front #(
   input  logic [31:0]                    rule_wdata,
   output logic [31:0]                    rule_rdata,
 
+  output logic [5:0]                     rank_valid,
   output logic                           rank5_valid,
   output logic [1023:0]                  rank5_window,
   output logic [6:0]                     rank5_len,
@@ -38,6 +40,7 @@ module prs_front #(
     valid <= {valid[RANKS-2:0], hdr_valid} & ~{RANKS{core_reset}};
   end
 
+  assign rank_valid = valid;
   assign rank5_valid = valid[RANKS-1];
 
   // one clock gate per rank
@@ -49,7 +52,7 @@ module prs_front #(
 
   for (genvar rank = 0; rank < RANKS; rank++) begin : g_gate
     prs_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (pipe_clk),
       .enable      (rank_enable[rank]),
       .test_enable (scan_en),
       .gated_clk   (rank_clk[rank])

@@ -106,7 +106,7 @@ module prs_enable_tb;
 
   import prs_model_pkg::N_EXT;
 
-  typedef enum {GATE_RANK, GATE_RULE, GATE_STAGE, GATE_ACCESS, GATE_HELD, GATE_UNSTATED} gate_kind_t;
+  typedef enum {GATE_RANK, GATE_RULE, GATE_STAGE, GATE_ACCESS, GATE_HELD, GATE_PIPE, GATE_UNSTATED} gate_kind_t;
   typedef enum {OPENS_SRAM, OPENS_STAGE, OPENS_RULE, OPENS_ACCESS} opening_t;
 
   localparam int RANKS = 12;
@@ -161,8 +161,8 @@ module prs_enable_tb;
     int ranks_seen [RANKS];
     int rules_seen [16];
     int srams_seen [16];
-    int others_seen [6];
-    string kind_names [6] = '{"rank", "rule", "staged rule", "access", "held access", "read word"};
+    int others_seen [7];
+    string kind_names [7] = '{"rank", "rule", "staged rule", "access", "held access", "pipeline", "read word"};
     string path;
     foreach (ranks_seen[rank]) ranks_seen[rank] = 0;
     foreach (rules_seen[rule]) rules_seen[rule] = 0;
@@ -192,6 +192,8 @@ module prs_enable_tb;
       gate_number[index] = -1;
       if (find(path, "u_reg_port.u_held_gate") >= 0) begin
         gate_kind[index] = GATE_HELD;
+      end else if (find(path, "u_pipe_gate") >= 0) begin
+        gate_kind[index] = GATE_PIPE;
       end else if (find(path, "u_reg_port.u_read_gate") >= 0 || find(path, "u_access.u_read_gate") >= 0) begin
         gate_kind[index] = GATE_UNSTATED;
       end else if (find(path, "u_access.u_access_gate") >= 0) begin
@@ -229,7 +231,7 @@ module prs_enable_tb;
         if (ranks_seen[rank] == 0) bench.fail($sformatf("no clock gate found for rank %0d", rank));
       foreach (rules_seen[rule])
         if (rules_seen[rule] != 1) bench.fail($sformatf("%0d clock gates found for rule %0d", rules_seen[rule], rule));
-      for (int kind = GATE_STAGE; kind <= GATE_HELD; kind++)
+      for (int kind = GATE_STAGE; kind <= GATE_PIPE; kind++)
         if (others_seen[kind] != 1) bench.fail($sformatf("%0d %s clock gates found", others_seen[kind],
                                                          kind_names[kind]));
     end
@@ -303,6 +305,7 @@ module prs_enable_tb;
   bit core_judge = 1'b0;
   bit core_reset_seen = 1'b0;
   bit [RANKS-1:0] rank_gate_expected = '0;
+  bit pipe_gate_expected = 1'b0;
   bit sram_read_expected = 1'b0;
   int core_edges = 0;
   int core_cycle = 0;
@@ -313,6 +316,7 @@ module prs_enable_tb;
   always @(posedge bench.clk_core) begin
     core_reset_seen = !core_sync[1];
     rank_gate_expected = {rank_valid[RANKS-2:0], bench.hdr_valid === 1'b1} | {RANKS{core_reset_seen}};
+    pipe_gate_expected = |rank_gate_expected;
     sram_read_expected = rank_valid[SRAM_READ_RANK];
     rank_valid = {rank_valid[RANKS-2:0], bench.hdr_valid === 1'b1} & ~{RANKS{core_reset_seen}};
     core_sync = {core_sync[0], bench.rst_core_n === 1'b1};
@@ -323,8 +327,12 @@ module prs_enable_tb;
     core_edges++;
   end
 
+  // the rank gates take their clock from the pipeline gate, so each one's edges are counted cycle by cycle
+  int rank_edges_before [prs_probe_pkg::MAX_GATES];
+
   always @(negedge bench.clk_core) begin
     int reads;
+    int rank_edges;
     logic enable;
     logic write;
     string path;
@@ -363,8 +371,15 @@ module prs_enable_tb;
         if (gate_kind[index] == GATE_ACCESS && request_crossed < 3) continue;
         enable = prs_probe_pkg::gate_enable[index];
         path = prs_probe_pkg::gate_path[index];
-        if (prs_probe_pkg::gate_edges[index] != core_edges)
+        if (gate_kind[index] == GATE_RANK) begin
+          rank_edges = prs_probe_pkg::gate_edges[index] - rank_edges_before[index];
+          if (rank_edges != int'(pipe_gate_expected))
+            bench.fail($sformatf("%s saw %0d clock edges in a cycle with the pipeline gate %s", path, rank_edges,
+                                 pipe_gate_expected ? "on" : "off"));
+          if (rank_edges == 0) continue;
+        end else if (prs_probe_pkg::gate_edges[index] != core_edges) begin
           bench.fail($sformatf("%s saw %0d clock edges in %0d", path, prs_probe_pkg::gate_edges[index], core_edges));
+        end
         if (enable !== 1'b0 && enable !== 1'b1) begin
           bench.fail($sformatf("enable of %s is %b", path, enable));
           continue;
@@ -386,10 +401,17 @@ module prs_enable_tb;
           GATE_ACCESS:
             if (enable && !take_opening(OPENS_ACCESS, 1'b1))
               bench.fail($sformatf("enable of %s is high with no new request", path));
+          GATE_PIPE:
+            if (enable !== pipe_gate_expected)
+              bench.fail($sformatf("enable of %s is %b, expected %b with rank gates enabled %b", path, enable,
+                                   pipe_gate_expected, rank_gate_expected));
           default: ;
         endcase
       end
     end
+
+    for (int index = 0; index < prs_probe_pkg::gate_count; index++)
+      rank_edges_before[index] = prs_probe_pkg::gate_edges[index];
   end
 
   // clk_reg side: the held access registers take the clock while the port has no request taken, and in a reset
