@@ -88,7 +88,7 @@ foreach inst [$block getInsts] {
     set class clock_gates
   } elseif {[$master isSequential]} {
     set class flops
-  } elseif {[string match clkbuf_* $name]} {
+  } elseif {[string match clkbuf_* $name] || [string match clock_region_* $name]} {
     set class clock_tree
   } elseif {[regexp {^(input|output)\d+$} $name]} {
     set class port
@@ -333,11 +333,19 @@ dict for {inst class} $class_of {
 
   # path class and skew
   set start_pin [get_property $path startpoint]
-  set end_cell [$block findInst [get_full_name [get_property $end_pin instance]]]
+  set end_port [get_property $end_pin is_port]
+  set end_cell [expr {$end_port ? "" : [$block findInst [get_full_name [get_property $end_pin instance]]]}]
   set capture_pin [get_property $path endpoint_clock_pin]
   set record [dict create slack [get_property $path slack] hold_delay $hold_delay hold_count $hold_count \
     start [get_full_name $start_pin] window [string match *window* $end_name] relation "" chained 0]
-  if {[get_property $start_pin is_port]} {
+  if {$end_port} {
+    set class port
+    set launch [$block findInst [get_full_name [get_property $start_pin instance]]]
+    set launch_pin [clock_pin_of $launch]
+    dict set record skew [expr {[get_property [lindex [get_property $path points] end] arrival] - [mid_arrival $launch_pin]}]
+    dict set record hold_skew 0.0
+    dict set record start [get_full_name $end_pin]
+  } elseif {[get_property $start_pin is_port]} {
     set class port
     set launch_arrival [get_property [lindex [get_property $path points] 0] arrival]
     dict set record skew [expr {[mid_arrival $capture_pin] - $launch_arrival}]

@@ -12,7 +12,7 @@ foreach lib [concat $slow_libs $macro_libs] {
 foreach lib [concat $fast_libs $macro_libs] {
   read_liberty -corner FF $lib
 }
-read_db $build_dir/place_opt/place_opt.odb
+read_db $build_dir/clock_gates/clock_gates.odb
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
@@ -42,13 +42,50 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-set cts_args [list -buf_list $clock_buffers -root_buf $clock_root_buffer]
+# the region buffers and gate clones stay as the gate stage placed them.
+# the tree below a gate that clocks the regions, the pipeline gate, is built
+# first, and then the tree from each clock port, which thus balances the
+# time behind that gate against its other sinks
+set port_nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend port_nets [[[$block findBTerm [get_full_name $source]] getNet] getName]
+  }
+}
+set gate_nets {}
+foreach inst [$block getInsts] {
+  if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match clock_region_* [[$iterm getInst] getName]]} {
+      lappend gate_nets [$net getName]
+      break
+    }
+  }
+}
+set cts_args [list -buf_list $clock_buffers]
 run_hook cts_options
-clock_tree_synthesis {*}$cts_args
+if {!$gate_region_limit} {
+  clock_tree_synthesis {*}$cts_args -root_buf $clock_root_buffer
+} else {
+  if {[llength $gate_nets]} {
+    clock_tree_synthesis {*}$cts_args -root_buf $clock_root_buffer -clk_nets $gate_nets
+  }
+  clock_tree_synthesis {*}$cts_args -root_buf $clock_root_buffer -clk_nets $port_nets
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
 
 # free clock nets
 # nets reached from a clock port through tree buffers alone, never through a
-# clock gate
+# clock gate or a region's buffer, whose nets hold only gates
 proc free_clock_nets {block port} {
   set nets {}
   set queue [list [[$block findBTerm $port] getNet]]
@@ -58,6 +95,7 @@ proc free_clock_nets {block port} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      if {[string match clock_region_* [$inst getName]]} continue
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend queue [$output getNet]
@@ -85,41 +123,65 @@ proc clock_arrival {pin} {
   expr {($early + $late) / 2.0}
 }
 
-# macros onto the register tree
-# each macro gets a clock buffer of its own, fed from the sink of a free net
-# near it whose arrival brings the macro in a little ahead of the flops' mean.
-# the lead covers most of the 50 ps of hold that every macro input asks for,
-# and the read paths out of the macros gain it too. the buffer stands beside
-# that sink, so the tree itself carries no long stub
+# sink of a free net within reach of a point whose arrival, with the wire
+# delay to the point, comes nearest the aim
 set dbu [$block getDbUnitsPerMicron]
-foreach port [lsort -unique [dict values $macro_clock_ports]] {
+foreach port [lsort -unique [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]] {
   dict set free_nets $port [free_clock_nets $block $port]
-  dict set target $port [expr {[mean_clock_arrival $port SS] - $macro_clock_lead}]
 }
-foreach {inst port} $macro_clock_ports {
-  set box [[$inst findITerm $macro_clock_pin] getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+proc choose_feed {port pin_x pin_y aim reach} {
+  global dbu free_nets macro_wire_delay
   set best ""
   foreach net [dict get $free_nets $port] {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       lassign [[$iterm getInst] getLocation] x y
       set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-      if {$distance > $macro_clock_reach} continue
+      if {$distance > $reach} continue
       set arrival [clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
       if {$arrival eq ""} continue
-      set cost [expr {abs($arrival + $macro_buffer_delay + $macro_wire_delay * $distance \
-        - [dict get $target $port])}]
+      set cost [expr {abs($arrival + $macro_wire_delay * $distance - $aim)}]
       if {$best eq "" || $cost < [lindex $best 0]} {
         set best [list $cost $net $x $y]
       }
     }
   }
   if {$best eq ""} {
-    error "cts: no free clock net of $port within $macro_clock_reach um of [$inst getName]"
+    error "cts: no free clock net of $port within $reach um of ($pin_x, $pin_y)"
   }
-  dict set macro_feeds $inst [lrange $best 1 end]
+  lrange $best 1 end
+}
+
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+# macros onto the register tree
+# each macro gets a clock buffer of its own, fed from the sink of a free net
+# near it whose arrival brings the macro in a little ahead of the flops' mean.
+# the lead covers most of the 50 ps of hold that every macro input asks for,
+# and the read paths out of the macros gain it too. the buffer stands beside
+# that sink, so the tree itself carries no long stub
+foreach port [lsort -unique [dict values $macro_clock_ports]] {
+  dict set target $port [expr {[mean_clock_arrival $port SS] - $macro_clock_lead}]
+}
+
+proc macro_feed {inst port correction} {
+  global macro_clock_pin target macro_buffer_delay macro_clock_reach
+  set box [[$inst findITerm $macro_clock_pin] getBBox]
+  set aim [expr {[dict get $target $port] - $macro_buffer_delay - $correction}]
+  choose_feed $port [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+    $aim $macro_clock_reach
+}
+
+foreach {inst port} $macro_clock_ports {
+  dict set corrections $inst 0.0
+  dict set macro_feeds $inst [macro_feed $inst $port 0.0]
 }
 foreach {inst feed} $macro_feeds {
   lassign $feed net x y
@@ -131,42 +193,27 @@ foreach {inst feed} $macro_feeds {
     -buffer_name $name -net_name $name
 }
 
-# late macros climb the tree
-# the first choice goes by estimates of buffer and wire delay, so a macro
-# that still comes late moves its buffer's input one level up, a level at a
-# time
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
+# macros off their aim choose again
+# a macro that misses its aim by the tolerance adds the miss to its own
+# estimate and chooses again, and its buffer moves beside the new sink. an
+# input moved up the tree with its buffer left behind would hang a long stub
+# on a net that feeds thousands of flops and make them late
 for {set round 0} {$round < $macro_clock_rounds} {incr round} {
   estimate_parasitics -placement
   set moved 0
   foreach {inst port} $macro_clock_ports {
     set pin [$inst findITerm $macro_clock_pin]
-    set late [expr {[clock_arrival [get_pins [$inst getName]/$macro_clock_pin]] - [dict get $target $port]}]
-    if {$late < $macro_clock_tolerance} continue
+    set miss [expr {[clock_arrival [get_pins [$inst getName]/$macro_clock_pin]] - [dict get $target $port]}]
+    if {abs($miss) < $macro_clock_tolerance} continue
+    dict set corrections $inst [expr {[dict get $corrections $inst] + $miss}]
+    set feed [macro_feed $inst $port [dict get $corrections $inst]]
+    lassign $feed net x y
     set buffer [[driver_of [$pin getNet]] getInst]
-    set input [lindex [lmap iterm [$buffer getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set iterm
-    }] 0]
-    set feeder [driver_of [$input getNet]]
-    if {$feeder eq ""} continue
-    set parent ""
-    foreach iterm [[$feeder getInst] getITerms] {
-      if {[$iterm isInputSignal]} {
-        set parent [$iterm getNet]
-      }
-    }
-    if {$parent eq "" || $parent eq "NULL"} continue
+    set input [input_of $buffer]
     $input disconnect
-    $input connect $parent
-    dict set macro_feeds $inst [lreplace [dict get $macro_feeds $inst] 0 0 $parent]
+    $input connect $net
+    $buffer setLocation $x $y
+    dict set macro_feeds $inst $feed
     incr moved
   }
   if {!$moved} break
@@ -178,12 +225,14 @@ foreach {inst port} $macro_clock_ports {
     [clock_arrival [get_pins [$inst getName]/$macro_clock_pin]] [dict get $target $port]]
 }
 
-# scan order by clock leaf
+# scan order by clock region
 # a link between flops under different clock gates sees the 5% variation on
 # both unshared tree paths as hold skew, and such links took about half of
-# all hold buffers. each chain keeps its flops and both of its ends at the
-# north edge, and visits its leaves as the stitch visited its flops: down
-# the west half of its strip and back up the east half
+# all hold buffers. the gates of one clock region share its buffer, so each
+# chain visits its regions whole, and in each region one gate's flops after
+# another. it keeps its flops and both of its ends at the north edge, and
+# visits the regions as the stitch visited its flops: down the west half of
+# its strip and back up the east half
 set chains {}
 set chain_file [open $build_dir/scan/chains.txt]
 foreach line [split [read $chain_file] \n] {
@@ -208,6 +257,15 @@ proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
+# the net above a leaf's clock gate, or the leaf itself where no gate drives it
+proc clock_region {leaf} {
+  set driver [driver_of $leaf]
+  if {$driver eq "" || ![string match $::clock_gate_pattern [[[$driver getInst] getMaster] getName]]} {
+    return $leaf
+  }
+  [[$driver getInst] findITerm CLK] getNet
+}
+
 set report [open $stage_dir/chains.txt w]
 set cross_before 0
 set cross_after 0
@@ -215,19 +273,22 @@ foreach chain $chains {
   lassign $chain header members
   set middle [lrange $members 1 end-1]
   set split [mean [lmap inst $middle {lindex [centre $inst] 0}]]
-  set leaves [dict create]
+  set regions [dict create]
   foreach inst $middle {
-    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $inst {*}[centre $inst]]
+    set leaf [[$inst findITerm CLK] getNet]
+    dict lappend regions [[clock_region $leaf] getName] [list $inst {*}[centre $inst] [$leaf getName]]
   }
   set west {}
   set east {}
-  dict for {leaf group} $leaves {
+  dict for {region group} $regions {
     set x [mean [lmap member $group {lindex $member 1}]]
     set y [mean [lmap member $group {lindex $member 2}]]
     if {$x < $split} {
-      lappend west [list $y [lmap member [lsort -integer -decreasing -index 2 $group] {lindex $member 0}]]
+      set sorted [lsort -index 3 [lsort -integer -decreasing -index 2 $group]]
+      lappend west [list $y [lmap member $sorted {lindex $member 0}]]
     } else {
-      lappend east [list $y [lmap member [lsort -integer -index 2 $group] {lindex $member 0}]]
+      set sorted [lsort -index 3 [lsort -integer -index 2 $group]]
+      lappend east [list $y [lmap member $sorted {lindex $member 0}]]
     }
   }
   set order [list [lindex $members 0]]
@@ -236,12 +297,14 @@ foreach chain $chains {
   }
   lappend order [lindex $members end]
   for {set position 1} {$position < [llength $order]} {incr position} {
-    set previous [[[lindex $members $position-1] findITerm CLK] getNet]
-    set current [[[lindex $members $position] findITerm CLK] getNet]
+    set previous [clock_region [[[lindex $members $position-1] findITerm CLK] getNet]]
+    set current [clock_region [[[lindex $members $position] findITerm CLK] getNet]]
     incr cross_before [expr {$previous ne $current}]
     set previous_inst [lindex $order $position-1]
     set inst [lindex $order $position]
-    incr cross_after [expr {[[$previous_inst findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]}]
+    set previous [clock_region [[$previous_inst findITerm CLK] getNet]]
+    set current [clock_region [[$inst findITerm CLK] getNet]]
+    incr cross_after [expr {$previous ne $current}]
     set si [$inst findITerm SI]
     $si disconnect
     $si connect [[$previous_inst findITerm QN] getNet]
@@ -252,7 +315,7 @@ foreach chain $chains {
   }
 }
 close $report
-puts "cts: scan links across clock leaves, $cross_before before and $cross_after after ordering by leaf"
+puts "cts: scan links across clock regions, $cross_before before and $cross_after after ordering by region"
 
 # timing repair at both corners
 report_clock_skew > $stage_dir/skew_before_repair.rpt

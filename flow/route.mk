@@ -1,14 +1,16 @@
-LAYOUT_STAGES += cts route final
-LAYOUT_RESULTS += cts route final gds clock-report views
+LAYOUT_STAGES += clock_gates cts route final
+LAYOUT_RESULTS += clock_gates cts route final gds clock-report views
 
 HOOK_FILES := $(wildcard tools/hooks/*.tcl)
 ROUTE_SETTINGS := flow/settings_route.tcl flow/figures.tcl $(HOOK_FILES) $(SDC_FUNC) $(MACRO_LIBS)
 
-CTS_INPUTS := flow/cts.tcl $(ROUTE_SETTINGS) $(BUILD)/place_opt/place_opt.odb
+GATES_INPUTS := flow/clock_gates.tcl $(ROUTE_SETTINGS) $(BUILD)/place_opt/place_opt.odb
+CTS_INPUTS := flow/cts.tcl $(ROUTE_SETTINGS) $(BUILD)/clock_gates/clock_gates.odb
 ROUTE_INPUTS := flow/route.tcl $(ROUTE_SETTINGS) $(BUILD)/cts/cts.odb
 FINAL_INPUTS := flow/final.tcl $(ROUTE_SETTINGS) $(BUILD)/route/route.odb
 
-# clock tree, routing and the final database
+# clock gates by region, clock tree, routing and the final database
+$(eval $(call layout_stage,clock_gates,$(GATES_INPUTS),clock_gates))
 $(eval $(call layout_stage,cts,$(CTS_INPUTS),cts))
 $(eval $(call layout_stage,route,$(ROUTE_INPUTS),route))
 $(eval $(call layout_stage,final,$(FINAL_INPUTS),final))

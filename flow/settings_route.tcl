@@ -20,17 +20,31 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 25
+# gated flops are split, clock by clock, into regions of at most this many
+# flops, each under a clock buffer of its own, keeping together the flops of
+# a chain of copies whose links are within the reach (um); each gate gets a
+# clone for its flops in a region, at most this many a clone, which it drives
+# without a tree. a limit of 0 keeps every gate as the RTL has it, with a tree
+# of its own
+set clock_gate_pattern ICG*
+set gate_region_limit 128
+set copy_link_reach 20
+set gate_clone_limit 32
+set gate_clone_master ICGx4_ASAP7_75t_L
+set region_clock_buffer BUFx8_ASAP7_75t_L
 set macro_clock_pin clk
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 # macros are clocked this far ahead of the flops' mean at the slow corner,
 # from a free clock net within the reach, through a buffer and wire of about
-# these delays
-set macro_clock_lead 40
-set macro_clock_reach 70
-set macro_buffer_delay 20
-set macro_wire_delay 0.3
-# a macro later than its aim by the tolerance moves one tree level up, for at
-# most this many rounds
+# these delays; the buffer drives the macro's 25 fF clock pin, so it is slow.
+# with the ranks below the pipeline gate, the free tree is sparse, hence the
+# long reach
+set macro_clock_lead 90
+set macro_clock_reach 130
+set macro_buffer_delay 55
+set macro_wire_delay 0.75
+# a macro off its aim by the tolerance chooses its feed again, for at most
+# this many rounds
 set macro_clock_tolerance 12
 set macro_clock_rounds 4
 
