@@ -1,6 +1,6 @@
 package prs_probe_pkg;
 
-  localparam int MAX_GATES = 96;
+  localparam int MAX_GATES = 2048;
   localparam int MAX_SRAMS = 16;
 
   // written by the probes at their clock pin's rising edge
@@ -82,8 +82,14 @@ module prs_sram_probe (
 
 endmodule
 
-// the leaf cells keep their pins in the RTL and in the flow's netlists, which flatten the hierarchy above them
+// the leaf cells keep their pins in the RTL and in the flow's netlists, which flatten the hierarchy above them;
+// the layout clones the gates by region as a stronger cell
 bind ICGx1_ASAP7_75t_L prs_gate_probe u_enable_probe (
+  .CLK (CLK),
+  .ENA (ENA)
+);
+
+bind ICGx4_ASAP7_75t_L prs_gate_probe u_enable_probe (
   .CLK (CLK),
   .ENA (ENA)
 );
@@ -230,10 +236,10 @@ module prs_enable_tb;
       foreach (ranks_seen[rank])
         if (ranks_seen[rank] == 0) bench.fail($sformatf("no clock gate found for rank %0d", rank));
       foreach (rules_seen[rule])
-        if (rules_seen[rule] != 1) bench.fail($sformatf("%0d clock gates found for rule %0d", rules_seen[rule], rule));
-      for (int kind = GATE_STAGE; kind <= GATE_PIPE; kind++)
-        if (others_seen[kind] != 1) bench.fail($sformatf("%0d %s clock gates found", others_seen[kind],
-                                                         kind_names[kind]));
+        if (rules_seen[rule] == 0) bench.fail($sformatf("no clock gate found for rule %0d", rule));
+      for (int kind = GATE_STAGE; kind < GATE_PIPE; kind++)
+        if (others_seen[kind] == 0) bench.fail($sformatf("no %s clock gate found", kind_names[kind]));
+      if (others_seen[GATE_PIPE] != 1) bench.fail($sformatf("%0d pipeline clock gates found", others_seen[GATE_PIPE]));
     end
     probes_ready = 1'b1;
   endfunction
@@ -330,12 +336,17 @@ module prs_enable_tb;
   // the rank gates take their clock from the pipeline gate, so each one's edges are counted cycle by cycle
   int rank_edges_before [prs_probe_pkg::MAX_GATES];
 
+  // the layout clones a gate by region; the clones of one gate, and the gates of one kind and rank, must
+  // agree in every cycle, and the first one seen stands for them all
   always @(negedge bench.clk_core) begin
     int reads;
     int rank_edges;
     logic enable;
     logic write;
     string path;
+    string group;
+    logic group_enable [string];
+    group_enable.delete();
     if (core_judge) begin
       if (!probes_ready) classify_probes();
 
@@ -384,6 +395,14 @@ module prs_enable_tb;
           bench.fail($sformatf("enable of %s is %b", path, enable));
           continue;
         end
+        group = $sformatf("%0d/%0d", gate_kind[index], gate_number[index]);
+        if (group_enable.exists(group)) begin
+          if (enable !== group_enable[group])
+            bench.fail($sformatf("enable of %s is %b, and %b at another gate of the same kind and rank", path,
+                                 enable, group_enable[group]));
+          continue;
+        end
+        group_enable[group] = enable;
         case (gate_kind[index])
           GATE_RANK:
             if (enable !== rank_gate_expected[gate_number[index]])
