@@ -148,6 +148,7 @@ foreach inst [$block getInsts] {
   lassign [flop_behind [[lindex [inputs_of $inst] 0] getNet] {hold repair}] flop inversions
   if {$flop ne "NULL" && $inversions % 2 == 0} {
     dict set class_of $inst polarity
+    dict set polarity_source $inst $flop
   }
 }
 
@@ -187,6 +188,58 @@ foreach {key label counted} $classes {
 puts $file [format "%-40s %8d %10.1f" "placed total" $placed $placed_area]
 puts $file [format "%-40s %8d" "placed count of the floorplan check" $placed_check]
 puts $file [format "%-40s %8d" "all instances" [llength [$block getInsts]]]
+
+# polarity inverters left, by what their flop and they drive
+# a flop whose inverted output also feeds other logic is read in both
+# polarities, and holding the complement would only move the inverter; the
+# others restore the value for logic, a flop or a port that takes it true
+proc reason_of {inverter flop} {
+  set others 0
+  foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $inverter} {
+      incr others
+    }
+  }
+  if {$others} {
+    return "read in both polarities"
+  }
+  set net [[output_of $inverter] getNet]
+  if {[llength [$net getBTerms]]} {
+    return "restores the value for an output port"
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      return "restores the value for a register that holds it true"
+    }
+  }
+  return "restores the value for logic that takes it true"
+}
+
+set reasons [dict create]
+dict for {inverter flop} [expr {[info exists polarity_source] ? $polarity_source : {}}] {
+  set register [regsub -all {\\\[[0-9]+\\\]|\[[0-9]+\]} [regsub {\$.*$} [$flop getName] {}] {[]}]
+  dict incr reasons [list [reason_of $inverter $flop] $register]
+}
+puts $file ""
+puts $file "polarity inverters left at flop outputs, by reason, with the registers that drive most of them"
+foreach reason [lsort -unique [lmap key [dict keys $reasons] {lindex $key 0}]] {
+  set registers {}
+  set total 0
+  dict for {key number} $reasons {
+    if {[lindex $key 0] ne $reason} continue
+    lappend registers [list [lindex $key 1] $number]
+    incr total $number
+  }
+  set registers [lsort -integer -decreasing -index 1 $registers]
+  puts $file [format "%6d  %s" $total $reason]
+  foreach entry [lrange $registers 0 4] {
+    puts $file [format "        %6d  %s" [lindex $entry 1] [lindex $entry 0]]
+  }
+  if {[llength $registers] > 5} {
+    set rest [tcl::mathop::+ 0 {*}[lmap entry [lrange $registers 5 end] {lindex $entry 1}]]
+    puts $file [format "        %6d  %d other registers" $rest [expr {[llength $registers] - 5}]]
+  }
+}
 
 # hold buffers by the path that asked for them
 # each buffer takes the worst early path through its output; buffers whose
