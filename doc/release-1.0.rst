@@ -2,9 +2,9 @@ Release 1.0
 ===========
 
 Release 1.0 of ``eumeces_prs`` is the block as it is handed to chip integration. It is
-commit 34ca2eb, tagged ``v1.0``. From a clean checkout of it, ``make`` and ``make signoff
-SIGNOFF_FLAGS=--release`` gave SIGNOFF PASS in both modes at every corner. From a clean checkout of it, ``make`` builds the layout and the
-hand-off views, and ``make signoff`` runs the sign-off command and the project's own checks.
+commit 34ca2eb. From a clean checkout of it, ``make`` builds the layout and the hand-off
+views, and ``make signoff SIGNOFF_FLAGS=--release`` gave SIGNOFF PASS in both modes at every
+corner.
 
 Contents
 --------

@@ -163,7 +163,7 @@ runs are listed below the table.
      - 8,637
      - 52,096
    * - :doc:`release-1.0` (release run)
-     - 34ca2eb (v1.0)
+     - 34ca2eb
      - sign-off PASS with the release bars, figures equal to the recorded run
      - +80.4 (SS)
      - 0

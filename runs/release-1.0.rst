@@ -76,7 +76,7 @@ cause of the larger skew was not analysed.
 Release run
 -----------
 
-The release commit 34ca2eb, tagged ``v1.0``, adds only these records and documents to commit
+The release commit 34ca2eb adds only these records and documents to commit
 369e531. It was cloned into an empty folder with the locked limits beside it, built by
 ``make`` and signed off by ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release``, which
 applies the release bars and compares the figures with ``runs/signoff.csv``:
