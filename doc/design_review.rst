@@ -3,9 +3,12 @@ Design review
 
 The plan was reviewed against the requirements before design work began, in passes that worked
 concrete cases through it: ordinary traffic and register use, limits, errors and mode changes,
-and the budgets. A second review of the plan, by reading only, added cases R1 to R4. Every
-fault below changed the plan, and each names the bench run (``+test=NAME`` of the top-level
-testbench) or flow run that covers it.
+and the budgets. A second review of the plan, by reading only, added cases R1 to R4. The changes of release
+1.1 (registers held as the complement, the pipeline gate above the rank gates, gates cloned by
+region in the layout, the SRAM clocks fed from the free tree) were reviewed the same way, from
+the requirements and the specification alone, and added cases S1 to S4. Every fault below
+changed the plan, and each names the bench run (``+test=NAME`` of the top-level testbench),
+check or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -128,3 +131,40 @@ testbench) or flow run that covers it.
      - Type none is absent and type other is present. A table gives presence for each
        anchor.
      - ``stacks``: ICMP and ARP cases against the model
+   * - S1
+     - A region that held flops of a free-running gate (a rule, the staged word, the access
+       registers) and of rank gates under one buffer would either stop the rule's clock with
+       the pipeline, so that a rule written while the pipe is idle is lost, or take the rank
+       clones out from under the pipeline gate. A region with ``clk_reg`` and ``clk_core``
+       flops has no single clock.
+     - high
+     - Regions are formed separately for each net that clocks a gate, so the rank gates'
+       regions hang below the pipeline gate and every other gate's regions on its own clock.
+     - the enable check on the final netlist (every clone, in every cycle of the ten runs,
+       among them ``registers`` and ``contention`` with the pipe idle), and sign-off's
+       ``equiv`` and ``rtl`` on the routed netlist
+   * - S2
+     - If the pipeline gate's enable missed a rank's valid bit, a lone header after idle would
+       not be loaded into that rank, and the key would repeat an older one. A back-to-back
+       workload never shows it.
+     - medium
+     - The enable is the OR of every rank gate's enable, stated in the specification's
+       clocking section.
+     - the enable check holds the pipeline gate to that OR in every cycle, and each rank gate
+       to an edge exactly when it is on; both it and ``make rtl-equivalence`` failed with the
+       rank-10 term left out
+   * - S3
+     - The size section chose four extractors to bring the count nearest the estimate of
+       50,000, from a composition of which a fifth were polarity inverters. Without them that
+       rule would ask for more extractors, and more SRAMs in a frozen outline.
+     - medium
+     - The extractor count was fixed with the outline at RTL freeze and stays at four; the
+       size section states the new composition.
+     - ``make composition`` on the final netlist
+   * - S4
+     - Copies chained whole from the west pins to the merge give regions, and clock nets, that
+       span the core.
+     - low
+     - A copy link longer than 20 um does not chain, so a region stays compact where the data
+       crosses the die.
+     - the clock slew and port windows of sign-off's ``clocks`` check
