@@ -354,6 +354,16 @@ high. Exactly one key leaves for every accepted header, in order.
 The window travels through ranks 0 to 7 and is the largest register cost, about 8,200 flops.
 One further rank would still meet the bound of 13 cycles, and is the only reserve.
 
+The kit's scan flop has an inverted output alone. A register whose readers would need an
+inverter only to restore its value holds the complement instead, and the readers take the
+complement. These are the window, length and port of ranks 1, 3, 5 and 7, the held fixed
+fields, the type, flags, anchors and profile carried through ranks 5, 7 and 9, the merge
+codes, the extractor fields, the key and read-data output registers, and the core's copy of
+an access. Along the window the ranks thus alternate, and no inverter stands between them.
+Nothing changes at the ports: the RTL is proved equal to that of release 1.0 (commit
+34ca2eb), with each register paired by name to its earlier self or to its complement
+(``make rtl-equivalence``).
+
 Clock gating follows the data. A header on the west pins in cycle t is held by rank k in
 cycle t+1+k. The clock gate of rank k's data registers, in every unit that has registers in
 that rank, is enabled in a cycle exactly when the header bound for rank k is in the rank
@@ -439,11 +449,13 @@ Signals route on M1 to M7. M8 and M9 carry only power.
 Size
 ----
 
-The placed design holds about 52,100 instances, with taps, decap and fill left out and the
+The placed design holds about 40,700 instances, with taps, decap and fill left out and the
 SRAMs counted apart. The plan's estimate of 50,000 counted logic, flops, clock tree and hold
-buffers. It left out the polarity inverters, because every scan flop of the kit has only an
-inverted output, and it took fewer hold buffers than the flow needs at 5% variation. The
-table gives the measured composition of the final netlist, by class (``make composition``).
+buffers. Release 1.0 held 52,096, of which 10,464 were inverters that restored the polarity
+of the kit's scan flop, whose only output is inverted. The registers now hold the complement
+wherever such an inverter stood (pipeline section), and the clock gates are cloned by region
+so that the copies between ranks need few hold buffers (clocking section). The table gives
+the measured composition of the final netlist, by class (``make composition``).
 
 .. list-table::
    :header-rows: 1
@@ -452,39 +464,40 @@ table gives the measured composition of the final netlist, by class (``make comp
      - instances
      - area (um2)
    * - logic from synthesis
-     - 15,436
-     - 2,009
-   * - polarity inverters at flop outputs
-     - 10,464
-     - 471
+     - 15,044
+     - 1,979
+   * - inverters at flop outputs
+     - 902
+     - 41
    * - flops
      - 13,934
-     - 5,079
-   * - clock gates
-     - 54
-     - 14
-   * - clock tree buffers
-     - 866
-     - 159
+     - 5,084
+   * - clock gates and their clones
+     - 1,238
+     - 379
+   * - clock tree and region buffers
+     - 208
+     - 35
    * - port buffers
-     - 1,652
-     - 152
+     - 1,667
+     - 154
    * - hold buffers
-     - 6,569
-     - 489
+     - 4,148
+     - 328
    * - setup and slew repair buffers and rebuilt logic
-     - 3,066
-     - 261
+     - 3,513
+     - 275
    * - ties
      - 55
      - 2
    * - total
-     - 52,096
-     - 8,637
+     - 40,709
+     - 8,277
 
-Scan links take 1,587 of the hold buffers, the copies between pipeline ranks 4,012 and the
-header inputs 934. Each hold buffer covers the hold skew that the 5% variation adds on the
-unshared part of the clock tree between two differently gated registers (about 16 ps at FF).
+Scan links take 1,449 of the hold buffers, the copies between pipeline ranks 1,194 and the
+header inputs 1,410. The inverters left at flop outputs serve registers read in both
+polarities, 512 of them by the rule compares. The extractor count, which moves the size most,
+was fixed with the outline at RTL freeze and stays at four.
 
 Clocking
 --------
@@ -519,6 +532,18 @@ most 25% of all cells.
 Every crossing goes through a two-flop synchronizer (``prs_sync``) or is held data qualified
 by one. Each is bounded by a maximum delay of one ``clk_core`` period.
 
+The layout clones every clock gate by region. The gated flops of each gate clock are split
+into regions of at most 128 flops, and flops that are copies of one another across ranks stay
+in one region where they lie within 20 um of each other. Each region has a clock buffer, and
+each gate with flops in the region has a clone there (an ICGx4 for at most 32 flops, with the
+gate's enable and test enable), which drives its flops without a tree. The flops of adjacent
+ranks in a region thus share their clock down to the region's buffer, which keeps the hold
+skew of the copies between ranks near 7 ps at FF. The regions of the rank gates hang on a
+tree below the pipeline gate, and those of the other gates on the free tree. Each SRAM's
+clock pin is fed after the tree is built, through a buffer of its own, from the free-running
+net whose arrival brings it 90 ps ahead of the flops' mean arrival at SS. The lead covers
+the SRAM inputs' 50 ps hold check and gives the read paths time.
+
 Power grid
 ----------
 
@@ -537,11 +562,20 @@ that rate. Static drop is linear in current, so the limit of 21 mV (3% of 0.7 V)
 peak power is 16.8 mV (2.4%) at the workload's power. It is budgeted as 6 mV on M8 and M9,
 5 mV on M5 to M7 and 5.5 mV in vias and rails.
 
+Sign-off takes the power from the bench's workload run, which writes the SRAMs and rules
+through the register port before its traffic. Over the whole run ``hdr_valid`` is high 10.4%
+of the time, while ``hdr_data`` switches in every cycle, so the figure weighs the free-running
+clock, the input buffers and the header paths more than the pipeline. It measured 28.2 mW, of
+which 20.0 mW is the SRAM estimate and 4.1 mW the flops. The rest is mostly the clock gates
+and their clones (1.0 mW), the hold buffers (0.8 mW), the clock and region buffers (0.7 mW)
+and the input buffers (0.6 mW).
+
 Scan
 ----
 
-Every flop is a scan flop without an asynchronous reset. The chains stay inside one clock and
-are ordered by placement, and no chain ends on the first stage of a synchronizer. No chain
+Every flop is a scan flop without an asynchronous reset. The chains stay inside one clock, are
+stitched by placement and ordered again after the clock tree so that each chain visits its
+clock regions whole, and no chain ends on the first stage of a synchronizer. No chain
 may hold more than 400 flops, and the count was set at trial synthesis to leave 10% of that
 spare. The first full synthesis has 14,354 flops, of which about 14,270 are on ``clk_core``.
 At 39 core chains that is 366 flops a chain, above the 360 that keeps the margin, so there
@@ -549,3 +583,9 @@ are 41 chains: 40 on ``clk_core`` (about 357 flops each) and chain 40 on ``clk_r
 clocks every flop. The scan ports stand in the RTL with ``scan_out`` tied low, and the chains
 are stitched after placement. In the ``shift`` mode both clocks run at 10 ns with ``scan_en``
 held high.
+
+Every scan flop passes the complement of its scan input to the next one, so a flop holds the
+bit that entered at ``scan_in`` or its complement after the shift by the parity of its place
+in the chain. The chain file of the hand-off views gives each flop's inversion and each
+chain's inversion at ``scan_out``. It says nothing of which registers hold the complement of
+their function's value; patterns are generated from the netlist.
