@@ -15,7 +15,7 @@ UNITS = [
     ("fixed", "fixed fields", "#76b7b2"),
     ("merge", "merge and key registers", "#59a14f"),
     ("control", "register access and control", "#e8c230"),
-    ("buffers", "clock tree and repair buffers", "#454545"),
+    ("buffers", "clock tree, clock gates and repair buffers", "#454545"),
 ]
 UNIT_INDEX = {unit: index for index, (unit, _, _) in enumerate(UNITS)}
 FILL = len(UNITS)
@@ -38,6 +38,7 @@ NAME_RULES = [
 PORT_RULES = [(r"^hdr_", "window"), (r"^key_", "merge"), (r"^reg_", "control")]
 GENERATED = re.compile(r"^_\d+_$")
 BUFFER_MASTER = re.compile(r"^(BUF|HB|INV|CKINV)")
+GATE_MASTER = re.compile(r"^ICG")
 SCAN_PINS = {"SE", "SI"}
 
 
@@ -59,6 +60,8 @@ def classify(design, masters):
             kinds.append("block")
         elif master.is_filler:
             kinds.append(FILL)
+        elif GATE_MASTER.match(part.master):
+            kinds.append(UNIT_INDEX["buffers"])
         elif "." in part.name:
             unit = unit_by_rules(part.name, NAME_RULES)
             if unit is None:
