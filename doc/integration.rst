@@ -46,8 +46,8 @@ its chain's clock.
 ``make views-check`` compares the functional SS model with the block's own timing of 19 ports,
 and each shift model with the block's own shift timing of every chain's ``scan_in`` and
 ``scan_out`` and of ``scan_en`` (168 arcs a corner), at up to 2 ps apart. On the final layout
-it found at most 0.62 ps for the functional model, and 0.47, 0.64 and 0.59 ps for the shift
-models at SS, TT and FF.
+it found at most 0.92 ps for the functional model, and 1.47, 1.11 and 1.18 ps for the shift
+models at SS, TT and FF (release 1.1).
 
 Pins
 ----
@@ -138,34 +138,34 @@ Every minimum input and output delay is 0 at the mean arrival. The tree's arriva
      - port registers' largest distance from the mean
    * - ``clk_core``
      - SS
-     - 266.9 ps
-     - 256.6 to 292.1 ps
-     - 14.8 ps
+     - 388.1 ps
+     - 360.7 to 412.8 ps
+     - 20.0 ps
    * - ``clk_core``
      - TT
-     - 196.7 ps
-     - 187.6 to 213.1 ps
-     - 10.3 ps
+     - 289.3 ps
+     - 267.7 to 302.9 ps
+     - 15.4 ps
    * - ``clk_core``
      - FF
-     - 157.2 ps
-     - 149.1 to 168.5 ps
-     - 7.5 ps
+     - 234.7 ps
+     - 216.9 to 247.1 ps
+     - 13.0 ps
    * - ``clk_reg``
      - SS
-     - 143.4 ps
-     - 142.8 to 144.2 ps
-     - 0.8 ps
+     - 115.5 ps
+     - 111.7 to 119.3 ps
+     - 3.8 ps
    * - ``clk_reg``
      - TT
-     - 103.4 ps
-     - 102.7 to 104.4 ps
-     - 1.0 ps
+     - 82.1 ps
+     - 79.1 to 85.7 ps
+     - 3.7 ps
    * - ``clk_reg``
      - FF
-     - 81.4 ps
-     - 80.7 to 82.3 ps
-     - 0.9 ps
+     - 63.8 ps
+     - 61.2 to 67.1 ps
+     - 3.3 ps
 
 In the view constraints every port delay counts from the clock edge at the block's clock pin.
 An input delay there is its budget plus the clock arrival at the register nearest the mean,
@@ -216,7 +216,7 @@ section.
    :header-rows: 1
 
    * - rail
-     - worst drop at the workload's 27.7 mW
+     - worst drop at the workload's 28.2 mW
      - at 1.25 times that power
      - limit at 1.25 times
    * - VDD
@@ -228,9 +228,11 @@ section.
      - 13.1 mV
      - 21 mV
 
-These are sign-off's static drops on the routed grid at the workload's power (release run of
-the run record "Release 1.0"). Static drop is linear in current, so the figures at 1.25 times
-are the measured ones scaled by 1.25.
+These are sign-off's static drops on the routed grid at the workload's power (recorded run of
+the run record "Release 1.1"). The worst point of each rail lies at the SRAM of template 3,
+whose 2 mW estimate dominates the drop there, so it did not move from release 1.0. Static
+drop is linear in current, so the figures at 1.25 times are the measured ones scaled by
+1.25.
 
 ``doc/ir_map.png`` is the peak-load map of both rails, drawn from sign-off's own voltage at
 every cell's supply pin of the routed design. It marks every bump by net and use, the
@@ -238,15 +240,19 @@ keep-out and the SRAMs.
 
 The requirement of 21 mV per rail at 1.25 times the peak workload's power covers the whole
 path from the bump to the cells, so the block and the chip share it. The block is held to
-2.4% of 0.7 V at the workload's power, which is the whole 21 mV at 1.25 times. The block's own drop at 1.25 times is 13.1 mV on the worse rail, which leaves
-7.9 mV for the package, the bumps and whatever the chip adds above the block's M9. If the chip
-team assigns a larger share to its own levels, the block's figure above shows how much of the
-limit it uses.
+2.4% of 0.7 V at the workload's power, which is the whole 21 mV at 1.25 times. The block's
+own drop at 1.25 times is 13.1 mV on the worse rail, which leaves 7.9 mV for the package,
+the bumps and whatever the chip adds above the block's M9. If the chip team assigns a larger
+share to its own levels, the block's figure above shows how much of the limit it uses.
 
 The peak workload is back-to-back minimum frames with random headers and every extractor
 on, and it reads every SRAM in every cycle (the testbench measured 10.00 SRAM reads a
 cycle over its workload). The SRAMs have no characterized power and count 2 mW each at that
-rate, 20 mW of the 27.7 mW, which is an estimate.
+rate, 20 mW of the 28.2 mW, which is an estimate. Sign-off's power comes from the bench's
+workload run, which writes the tables through the register port before its traffic, so
+``hdr_valid`` is high in 10.4% of the run while ``hdr_data`` switches in every cycle. The
+figure therefore weighs the free-running clock and the header inputs more than a run of
+headers alone would.
 
 Scan
 ----
@@ -283,9 +289,8 @@ that start with ``#`` are comments.
 The inversion is 1 where the flop holds the complement of the bit that entered at ``scan_in``
 once it has been shifted there. It is the parity of the inverting stages between ``scan_in``
 and the flop's scan input, each earlier flop and any inverter on a link included. In the final
-netlist a few links pass through a pair of inverters and none through an odd number, so the
-inversion alternates along every chain, and the chains of 347 and 83 flops invert at
-``scan_out``. The shift check of the final netlist reads every flop's stored value during the
+netlist of release 1.1 no link passes through an odd number of inverters, so the inversion
+alternates along every chain, and the 12 chains of 347 and 83 flops invert at ``scan_out``. The shift check of the final netlist reads every flop's stored value during the
 shift and compares it with the pattern and this inversion.
 
 Layout around and over the block

@@ -450,12 +450,13 @@ Size
 ----
 
 The planned size is about 41,000 placed instances, with taps, decap and fill left out and
-the SRAMs counted apart, as measured below. The first plan's estimate of 50,000 counted logic,
-flops, clock tree and hold buffers. Release 1.0 held 52,096, of which 10,464 were inverters that restored the polarity
-of the kit's scan flop, whose only output is inverted. The registers now hold the complement
-wherever such an inverter stood (pipeline section), and the clock gates are cloned by region
-so that the copies between ranks need few hold buffers (clocking section). The table gives
-the measured composition of the final netlist, by class (``make composition``).
+the SRAMs counted apart, as measured below. The first plan's estimate of 50,000 counted
+logic, flops, clock tree and hold buffers. Release 1.0 held 52,096, of which 10,464 were
+inverters that restored the polarity of the kit's scan flop, whose only output is inverted.
+The registers now hold the complement wherever such an inverter stood (pipeline section),
+and the clock gates are cloned by region so that the copies between ranks need few hold
+buffers (clocking section). The table gives the measured composition of the final netlist, by
+class (``make composition``).
 
 .. list-table::
    :header-rows: 1
