@@ -34,19 +34,8 @@ puts -nonewline $copy $text
 close $copy
 
 # job
-# the checker refuses paths through the build link, so it runs in the real
-# build folder and every input is named from there
 set base [dict get $options base]/
-proc named {path} {
-    global base
-    if {[string first $base $path] == 0} {
-        set path [string range $path [string length $base] end]
-    }
-    return '$path'
-}
-proc quoted {paths} {
-    return "\[[join [lmap path $paths {named $path}] {, }]\]"
-}
+source tools/eqcheck_names.tcl
 set reference [dict get $options reference]
 set job [dict get $options job]
 set held [lmap {name value} [dict get $options held] {string cat "$name: $value"}]

@@ -15,19 +15,8 @@ write_reference -findings $folder/rtl.findings $folder/rtl.v
 synthesize -provable -dump blast=$folder/rtl.gates.v -stop_after blast
 
 # jobs
-# the checker refuses paths through the build link, so every input is named
-# from the real build folder
 set base [dict get $options base]/
-proc named {path} {
-    global base
-    if {[string first $base $path] == 0} {
-        set path [string range $path [string length $base] end]
-    }
-    return '$path'
-}
-proc quoted {paths} {
-    return "\[[join [lmap path $paths {named $path}] {, }]\]"
-}
+source tools/eqcheck_names.tcl
 set held [lmap {name value} [dict get $options held] {string cat "$name: $value"}]
 
 # own: the gates against the current reference, same polarity

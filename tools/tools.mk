@@ -71,7 +71,7 @@ EQUIV_STEP := eqcheck
 .PHONY: eqcheck
 eqcheck: $(EQUIV_DIR)/pass
 
-$(EQUIV_DIR)/inputs.sha: tools/eqcheck_job.tcl $(RTL) $(EQUIV_NETLIST) $(SYNTH_DIR)/netlist.v $(MACRO_LIBS) FORCE
+$(EQUIV_DIR)/inputs.sha: tools/eqcheck_job.tcl tools/eqcheck_names.tcl $(RTL) $(EQUIV_NETLIST) $(SYNTH_DIR)/netlist.v $(MACRO_LIBS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(SYNTH) --version; $(EQUIV) --version)
 
 $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha
