@@ -173,6 +173,68 @@ runs are listed below the table.
      - 8,637
      - 52,096
 
+   * - :doc:`register-polarity`
+     - 8cf750f
+     - synthesis; detailed route with the 1.0 clocking
+     - +3 (estimate); +65
+     - 0
+     - repaired, 10 ps kept
+     - 0
+     - 0 router violations
+     - 6,742 (synthesis)
+     - 30,167 cells; 45,559
+   * - :doc:`clock-regions` (regions on the free clock)
+     - before 3fd28e2
+     - detailed route, final; sign-off power
+     - +43
+     - 0
+     - repaired, 10 ps kept
+     - 0
+     - 0 router violations
+     - 8,245
+     - 40,105
+   * - :doc:`clock-regions` (pipeline gate, gates whole)
+     - 3fd28e2
+     - detailed route, final; sign-off power
+     - +49
+     - 0
+     - repaired, 10 ps kept
+     - 0
+     - 0 router violations
+     - 8,550
+     - 46,837
+   * - :doc:`port-hold` (three attempts)
+     - 3fd28e2 and later
+     - detailed route, final
+     - +7 to +65
+     - 0
+     - repaired, 10 ps kept
+     - 0; attempt 2 first overflowed on one gcell edge, and passed with 15% in place of 20% reserved on M4 and M5
+     - 0 router violations
+     - 8,291 to 8,344
+     - 40,479 to 41,516
+   * - :doc:`clock-skew`
+     - 0029e2e, 8489fc4, 66a17f4
+     - rebuilt to the final stage
+     - +67.6 to +77.3
+     - 0
+     - repaired, 10 ps kept
+     - 0
+     - 0 router violations
+     - 8,637
+     - 51,990 to 52,186
+
+   * - :doc:`release-1.1`
+     - 37ec125
+     - sign-off PASS, both modes, every corner, from a clean checkout
+     - +66.9 (SS)
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0 beyond stock rules
+     - 8,277
+     - 40,709
+
 .. toctree::
    :hidden:
 
@@ -186,3 +248,8 @@ runs are listed below the table.
    hold-buffers
    enable-checks
    release-1.0
+   register-polarity
+   clock-regions
+   port-hold
+   clock-skew
+   release-1.1
