@@ -2,12 +2,13 @@ Release 1.1
 ===========
 
 Release 1.1 of ``eumeces_prs`` recovers area at the frozen outline of release 1.0, with the
-same function at the ports, the same locked limits and margins, and the same testbench. Its
-design is commit 37ec125: from a clean checkout of it, ``make`` builds the layout and the
-hand-off views, and ``make signoff`` gave SIGNOFF PASS in both modes at every corner. The
-release commit changes no file that the layout or sign-off reads: it adds records and
-documents, the hand-off picture's colour for clock gates and a file that the two equivalence
-jobs share. Its release run stands in the run record "Release 1.1". Release 1.0 stays buildable from its commit, 34ca2eb.
+same function at the ports, the same locked limits and margins, and the same testbench. It is
+commit af3a071, whose design is that of commit 37ec125: the release commit changes no file
+that the layout or sign-off reads, and adds records and documents, the hand-off picture's
+colour for clock gates and a file that the two equivalence jobs share. From a clean checkout
+of af3a071, ``make`` builds the layout and the hand-off views, and ``make signoff
+SIGNOFF_FLAGS=--release`` gave SIGNOFF PASS in both modes at every corner (run record
+"Release 1.1"). Release 1.0 stays buildable from its commit, 34ca2eb.
 
 What changed
 ------------

@@ -235,6 +235,17 @@ runs are listed below the table.
      - 8,277
      - 40,709
 
+   * - :doc:`release-1.1` (release run)
+     - af3a071
+     - sign-off PASS with the release bars, figures equal to the recorded run
+     - +66.9 (SS)
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0 beyond stock rules
+     - 8,277
+     - 40,709
+
 .. toctree::
    :hidden:
 

@@ -155,7 +155,27 @@ target and the power target were not both met by any layout that was tried.
 Release run
 -----------
 
-The release commit changes no file of commit 37ec125 that the layout or sign-off reads: it
-adds these records and documents, the hand-off picture's colour for clock gates and a file
-that the two equivalence jobs share. Its release run, from a clean checkout with the release
-bars, is recorded in the commit that follows it.
+The release commit af3a071 changes no file of commit 37ec125 that the layout or sign-off
+reads: it adds these records and documents, the hand-off picture's colour for clock gates and
+a file that the two equivalence jobs share. It was cloned into an empty folder with the
+locked limits beside it, built by ``make`` and signed off by ``make signoff SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--release``, which applies the release bars and compares the figures with
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 775 s
+   PASS  drc          3 of 3 items passed, 1281 s
+   PASS  gatesim      20 of 20 items passed, 1304 s
+   PASS  mutants      2 of 2 items passed, 1392 s
+   PASS  power        4 of 4 items passed, 1496 s
+   PASS  ir           2 of 2 items passed, 1665 s
+   PASS  clocks       16 of 16 items passed, 2488 s
+   PASS  sdc          23 of 23 items passed, 2491 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS eumeces_prs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equalled the recorded run's. The own checks and the views check passed again on
+the same design, with the lines given above. CI (``make ci``) passed from clean clones of
+37ec125 and af3a071, in 15 minutes each.

@@ -17,15 +17,13 @@ The picture is the signed-off layout of release 1.1 (commit 37ec125), its standa
 coloured by unit, with the SRAMs along the north and south edges, the keep-out and the pin
 edges. It is drawn by `make doc/layout.png` (flow/unit_picture.py).
 
-**Signed off, release 1.1.** The design of release 1.1 is commit 37ec125. From a clean
-checkout of it, `make` and `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS in both
-modes at every corner, and the project's own checks and the views check passed on the same
-design (run record "Release 1.1" in [runs/](runs/index.rst)). The release commit changes
-no file that the layout or sign-off reads: it adds these records and documents, the hand-off
-picture's colour for clock gates and a file that the two equivalence jobs share. Its release
-run is recorded in the same run record. No item
-is pending. One target of release 1.1 is missed: the power at the workload (below). Release
-1.0 is commit 34ca2eb and stays buildable from it.
+**Signed off, release 1.1.** Release 1.1 is commit af3a071, whose design is that of commit
+37ec125. From a clean checkout of af3a071, `make` and `make signoff SIGNOFF_FLAGS=--release`
+gave SIGNOFF PASS in both modes at every corner, with every figure equal to the recorded run
+of commit 37ec125 that the table below gives, and the project's own checks and the views
+check passed on the same design (run record "Release 1.1" in [runs/](runs/index.rst)). No
+item is pending. One target of release 1.1 is missed: the power at the workload (below).
+Release 1.0 is commit 34ca2eb and stays buildable from it.
 
 ## Targets and results
 
