@@ -1,9 +1,38 @@
-TOP := eumeces_prs
+# the released level and the derivative with six extractors; a goal without
+# TOP= runs for each level, and ci runs them side by side
+LEVELS := eumeces_prs eumeces_prs_x6
+
+ifeq ($(TOP),)
+
+.DEFAULT_GOAL := all
+LEVEL_GOALS := $(or $(filter-out ci,$(MAKECMDGOALS)),all)
+.PHONY: $(LEVEL_GOALS) ci
+
+$(LEVEL_GOALS):
+	@for level in $(LEVELS); do $(MAKE) --no-print-directory TOP=$$level $@ || exit 1; done
+
+ci:
+	@mkdir -p build
+	@pids=""; for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory TOP=$$level ci > build/ci_$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for level in $(LEVELS); do echo "==== $$level"; cat build/ci_$$level.log; done; \
+	test $$failed -eq 0
+
+else
+
 BUILD ?= build/$(TOP)
 FLOW_HOME ?= /opt/orfs/flow
 KIT := $(FLOW_HOME)/platforms/asap7
 
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# each level has its own description of the design; both share the RTL apart
+# from the top and the package that sets the extractor and chain counts
+DESIGN_JSON := $(if $(filter eumeces_prs,$(TOP)),design.json,designs/$(TOP).json)
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RTL_INCLUDES := $(wildcard rtl/*.svh)
+LEVEL_PACKAGE := rtl/$(TOP)_level.sv
+LEVEL_SETTINGS := flow/levels/$(TOP).tcl
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 MACROS := fakeram7_64x28 fakeram7_64x21
@@ -94,3 +123,5 @@ ci:
 # excerpts of the sign-off's worst paths, for the run records
 runs/worst-paths.txt: scripts/worst_paths.py $(SIGNOFF_DIR)/report.json
 	python3 scripts/worst_paths.py $(SIGNOFF_DIR)/timing $@
+
+endif

@@ -1,6 +1,7 @@
 {
   "top": "eumeces_prs",
   "files": [
+    "rtl/eumeces_prs_level.sv",
     "rtl/prs_sync.sv",
     "rtl/prs_clock_gate.sv",
     "rtl/prs_sram_64x28.sv",
@@ -63,7 +64,10 @@
       "+test=reg_reset",
       "+test=length",
       "+test=parity"
-    ]
+    ],
+    "defines": {
+      "PRS_TOP": "eumeces_prs"
+    }
   },
   "spec": "doc/spec.rst",
   "model": "model/prs_model_pkg.sv",

@@ -12,9 +12,18 @@ set target_utilization 46.0
 set utilization_tolerance 2.0
 set target_aspect 1.2
 set aspect_tolerance 0.005
-# the outline fixed at RTL freeze
-set target_core {148.77 123.93}
-set target_die {150.93 126.09}
+# each level's outline, fixed at its RTL freeze, and its SRAM count
+set level_targets {
+  eumeces_prs {core {148.77 123.93} die {150.93 126.09} macros 10}
+  eumeces_prs_x6 {core {151.254 126.090} die {153.414 128.250} macros 12}
+}
+if {![dict exists $level_targets $top]} {
+  puts stderr "floorplan check: no targets for level $top"
+  exit 2
+}
+set target_core [dict get $level_targets $top core]
+set target_die [dict get $level_targets $top die]
+set target_macros [dict get $level_targets $top macros]
 set target_keepout {size 20.0 x 0.35 y 0.60}
 set keepout_tolerance 0.01
 set target_header {M4 {count 520 pitch 0.096} M6 {count 520 pitch 0.128}}
@@ -22,8 +31,13 @@ set target_sides {hdr_ west key_ east reg_ south clk_ south rst_ south scan_ nor
 set target_chains {clk_core 40 clk_reg 1}
 set target_chain_limit 400
 set slvt_limit 25.0
-# twice the planned 50,000, as the limits allow
-set instance_limit 100000
+# the ceiling of the level's limits
+set limits_file [open signoff/$top.limits.toml]
+if {![regexp -line {^cells\s*=\s*(\d+)} [read $limits_file] -> instance_limit]} {
+  puts stderr "floorplan check: no cells ceiling in signoff/$top.limits.toml"
+  exit 2
+}
+close $limits_file
 set bump_first 20.0
 set bump_step 40.0
 set top_signal_layer 7
@@ -540,8 +554,8 @@ dict for {name component} $components {
     lappend macro_faults "$name off the manufacturing grid"
   }
 }
-check macros [expr {$macro_count > 0 && [llength $macro_faults] == 0}] \
-  "$macro_count macros flush with the north (FS) or south (N) core edge, pins west, in the middle and east thirds[expr {[llength $macro_faults] ? ": [join [lrange $macro_faults 0 2] {; }]" : ""}]"
+check macros [expr {$macro_count == $target_macros && [llength $macro_faults] == 0}] \
+  "$macro_count macros of $target_macros flush with the north (FS) or south (N) core edge, pins west, in the middle and east thirds[expr {[llength $macro_faults] ? ": [join [lrange $macro_faults 0 2] {; }]" : ""}]"
 
 # chains
 # traced in the placed netlist from each scan input through buffers and

@@ -35,7 +35,7 @@ module reset_x_tb;
   wire [55:0] key_offsets;
   wire reg_ack;
   wire [31:0] reg_rdata;
-  wire [40:0] scan_out;
+  wire [prs_level_pkg::SCAN_CHAINS-1:0] scan_out;
 
   // clocks
   // clk_reg starts off phase, so that its edges do not meet those of clk_core
@@ -46,7 +46,7 @@ module reset_x_tb;
     forever #(REG_PERIOD_NS / 2) clk_reg = ~clk_reg;
   end
 
-  eumeces_prs dut (
+  `PRS_TOP dut (
     .clk_core    (clk_core),
     .clk_reg     (clk_reg),
     .rst_core_n  (rst_core_n),

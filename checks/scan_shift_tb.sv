@@ -16,7 +16,7 @@ module scan_shift_tb;
   // both clocks share one 10 ns waveform in shift mode
   always #(PERIOD_NS / 2) clk = ~clk;
 
-  eumeces_prs dut (
+  `PRS_TOP dut (
     .clk_core    (clk),
     .clk_reg     (clk),
     .rst_core_n  (1'b1),

@@ -6,7 +6,10 @@ concrete cases through it: ordinary traffic and register use, limits, errors and
 and the budgets. A second review of the plan, by reading only, added cases R1 to R4. The changes of release
 1.1 (registers held as the complement, the pipeline gate above the rank gates, gates cloned by
 region in the layout, the SRAM clocks fed from the free tree) were reviewed the same way, from
-the requirements and the specification alone, and added cases S1 to S4. Every fault below
+the requirements and the specification alone, and added cases S1 to S4. The derivative with
+six extractors (``eumeces_prs_x6``) was planned with findings D1 to D4, and its section of the
+specification was then reviewed from the requirements and the specification alone, before any
+layout of the derivative, which added cases X1 to X5. Every fault below
 changed the plan, and each names the bench run (``+test=NAME`` of the top-level testbench),
 check or flow run that covers it.
 
@@ -168,3 +171,70 @@ check or flow run that covers it.
      - A copy link longer than 20 um does not chain, so a region stays compact where the data
        crosses the die.
      - the clock slew and port windows of sign-off's ``clocks`` check
+   * - D1
+     - Nothing in the derivative's limits told six extractors from four. Release 1.2's own
+       figures pass every bar, so a build that fell back to four extractors would sign off as
+       ``eumeces_prs_x6`` with 20 mW of SRAM load instead of 24.
+     - medium
+     - The workload reads the configuration word, which returns ``N_EXT`` from the hardware,
+       and prints ``FIGURE extractors``. The derivative's limits hold it to 6, and every run
+       fails when the word and the model's count differ.
+     - sign-off's ``goals`` on ``bench_extractors`` and the ``bench`` check of each level
+   * - D2
+     - With 40 core chains, 420 more flops give 357 a chain. About 600 more would give 362,
+       over the 360 that keeps 10% of the limit of 400.
+     - low
+     - The derivative's chain count is set at its trial synthesis so that no chain exceeds
+       360 flops. 14,271 core flops on 40 chains give 357, so it keeps 41 chains and ports.
+     - the scan check on the derivative's final netlist (chain count and longest chain)
+   * - D3
+     - The limits' comment called ``cells`` the ceiling, while sign-off's size check allows
+       1.5 times it.
+     - low
+     - The value stays twice the level's estimate, as for the released level. The placed count
+       and composition are recorded.
+     - ``make composition`` on the derivative's final netlist, in its run records
+   * - D4
+     - The derivative's estimated 18.4 mV at 1.25 times the peak leaves the chip 2.6 mV of
+       21 mV, less than the 4.3 mV that the released level leaves.
+     - not a fault
+     - The 21 mV is the block's own limit and the design is flat, so the locked 2.4% stands.
+       The integration notes give each level's drop at 1.25 times its peak.
+     - sign-off's ``ir`` at the peak window on the derivative, and the integration notes
+   * - X1
+     - The outline was sized from 6,637 um2 of cells, while the trial synthesis reported
+       7,427 um2, which would put the core at 50% instead of 46%.
+     - not a fault
+     - The synthesized area counts the twelve SRAMs' 897 um2 and the Liberty areas, and the
+       floorplan the cells' LEF footprints, which are slightly larger (6,530 against
+       6,637 um2 of cells). The specification now states both counts.
+     - the floorplan check's utilization on the derivative's placed design
+   * - X2
+     - The released level's share of repair, hold and clock cells gives 45,000 placed
+       instances, not the 44,400 stated, and the limits' ceiling of 88,000 had no stated
+       source.
+     - low
+     - The planned size is about 45,000, with its method, and the ceiling is twice the first
+       estimate of 44,000.
+     - ``make composition`` on the derivative's final netlist
+   * - X3
+     - The drop estimate rested on a released figure that the specification did not give,
+       covered one rail only and was not held to the grid's own budget of 16.5 mV.
+     - low
+     - Both rails are estimated from release 1.2's measured 13.39 and 12.29 mV and held to
+       the 16.5 mV budget.
+     - the IR estimate at placement, and sign-off's ``ir`` on both rails at the derivative's
+       peak window
+   * - X4
+     - The west edge was given as 126.09 um, the core's height, where the die's edge is
+       128.25 um.
+     - low
+     - The specification gives both lengths.
+     - the floorplan check of pin sides, layers and pitches on the derivative
+   * - X5
+     - The section did not name the SPEF and SDC among the views that carry the derivative's
+       name, nor its own IR map and bump table, although its die differs.
+     - low
+     - Both are stated.
+     - ``make`` for the derivative (its views and their read-back check), and its IR map and
+       bump table under doc/

@@ -603,3 +603,122 @@ bit that entered at ``scan_in`` or its complement after the shift by the parity 
 in the chain. The chain file of the hand-off views gives each flop's inversion and each
 chain's inversion at ``scan_out``. It says nothing of which registers hold the complement of
 their function's value; patterns are generated from the netlist.
+
+Derivative with six extractors
+------------------------------
+
+``eumeces_prs_x6`` is the block with six extractors and twelve SRAMs that the size estimate
+of the requirements plans. It is the same RTL as ``eumeces_prs``, hardened as a second level
+beside it. Its sign-off configuration and every hand-off view (GDS top cell, LEF macro,
+Liberty cell, netlist, SPEF and SDC) carry its own name, so that one chip library can hold
+both blocks, and it has its own peak-load IR map and bump table, since its die differs. Clocks, modes, resets,
+functional ports, register map and latency are those of ``eumeces_prs``. The field-taken
+status bits of extractors 6 and 7 read zero.
+
+The extractor count is set once for each level, in the level's package (``prs_level_pkg``,
+one file a level), which also sets the scan chain count. The top module, the reference model
+and the testbench read both from it, and the testbench overrides no parameter. The
+configuration word (0x802) returns the count from the hardware. The workload run prints it
+as ``FIGURE extractors``, and every run fails when it differs from the model's count. The
+derivative's sign-off limits hold that figure to 6, so a build that fell back to four
+extractors cannot sign off as the derivative.
+
+Trial synthesis
+~~~~~~~~~~~~~~~
+
+The derivative's trial synthesis gives 33,744 cells, of which 14,354 are flops, and
+7,427 um2 of area by the Liberty figures, the twelve SRAMs' 897 um2 included (the released
+level: 30,144 cells, 13,934 flops, 6,745 um2 with ten SRAMs). Each
+extractor adds 209 cells of its own and about 1,600 more in the byte selects, the fixed
+fields and the merge, all of which read the extracted fields.
+
+Outline
+~~~~~~~
+
+The floorplan counts each cell at its footprint in the library's LEF, which is slightly
+larger than its Liberty area. By that count the netlist holds 6,637 um2 of cells, 1,046 um2
+more once every flop is counted at its scan twin's area (0.073 um2 a flop, as on the released
+level), and 897 um2 of SRAMs, 8,581 um2 in all. At 46% these need
+18,654 um2, and the keep-out adds 400 um2. At 1.2:1 the width of 151.21 um is rounded up to
+whole sites and the height to whole rows, which gives a core of 151.254 x 126.090 um. With the
+released level's margin of 1.08 um on each side the die is 153.414 x 128.250 um
+(19,675.4 um2, 1.196:1).
+
+The keep-out is 20 x 20 um centred at 35% of the core's width and 60% of its height, at
+(54.02, 76.73) um in die coordinates, and spans 44.02 to 64.02 um across and 66.73 to
+86.73 um up.
+
+Bumps
+~~~~~
+
+The checkerboard is anchored at the die's lower-left corner, so the bumps inside the
+153.4 x 128.3 um die are VDD at (20, 20), (100, 20), (60, 60), (140, 60), (20, 100) and
+(100, 100) um, and VSS at (60, 20), (140, 20), (20, 60), (100, 60), (60, 100) and
+(140, 100) um. The VDD bump at (60, 60) is 17.8 um from the keep-out's centre and the next
+VDD bump (20, 100) is 41.2 um away, so (60, 60) is the sense line and feeds nothing. Five VDD
+and six VSS bumps feed the grid, and every 16 um pad lies inside the die.
+
+SRAMs
+~~~~~
+
+The six templates feed the extractors' byte selects, which read the window in the middle
+third, and the six layout tables feed the merge in the east third. A middle-third cluster
+holds two templates on each edge: a third, 3.24 um of channel and 14.6 um of macro more,
+would need a third of the core wider than the 50.4 um that a 151.3 um core gives. Templates
+4 and 5 therefore open the east clusters, at the middle third's edge and nearest the byte
+selects, followed by the three layout tables on each edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - middle third (x, um)
+     - east third (x, um)
+   * - south
+     - templates 0 and 2 at 69.4 and 87.3
+     - template 4 at 105.2, layouts 0, 2 and 4 at 123.1, 131.9 and 140.7
+   * - north
+     - templates 1 and 3 at 69.4 and 87.3
+     - template 5 at 105.2, layouts 1, 3 and 5 at 123.1, 131.9 and 140.7
+
+Each cluster stands flush with its core edge, pins (west edge) facing west to their drivers,
+and the clusters sit about the VDD bumps at x = 100 um, away from the sense bump. Every SRAM's
+clock buffer stands beside the macro's clock pin and is fed from a free clock net by a buffer
+beside that net's sink, so the macro's clock pin sees a short net and its slew stays as far
+under sign-off's clock slew limit as the flops' does.
+
+Pins
+~~~~
+
+The die's west edge is 128.25 um long, of which the core spans 126.09 um. The 1,040 header
+pins take 49.9 um on M4 at 0.096 um and 66.6 um on M6 at 0.128 um. The 471 key pins on the east edge, the 83 register, clock and reset
+pins on the south edge and the 83 scan pins on the north edge are placed as on the released
+level, on M4 and M5 at a multiple of 0.192 um.
+
+Grid, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the released level's: M5 to M7 straps, M8 and M9 at a 5 um pitch that divides the
+bump pitch, and M7 straps doubled within 30 um on either side of the sense bump. The clock
+gates are cloned by regions of at most 256 flops, as on the released level.
+
+The 14,354 flops hold 83 on ``clk_reg`` and 14,271 on ``clk_core``. With 40 core chains that is
+at most 357 flops a chain, under the 360 that keeps 10% of the limit of 400 spare, so the
+derivative keeps the released level's 41 chains and scan ports.
+
+Planned size and power
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's cells grow by 3,600 over the released level's at synthesis. With the same
+share of repair, hold and clock cells (40,218 placed for 30,144 synthesized) the planned size
+is about 45,000 placed instances, with taps, decap and fill left out. The limits' ceiling of
+88,000 is twice the first estimate of 44,000, since synthesis settings alone move the count
+by half.
+
+At the peak window the flops' share scales with the flop count and the other logic with the
+cells, which gives about 55 mW of logic and 24 mW of SRAM estimate, about 79 mW in all.
+Release 1.2's sign-off (commit 4298034) measured 13.39 mV on VDD and 12.29 mV on VSS at
+72.0 mW. Scaled by 79.2 / 72.0 these give about 14.7 mV on VDD and 13.5 mV on VSS at the
+peak, within the grid's budget of 16.5 mV and the 16.8 mV allowed, and 18.4 and 16.9 mV at
+1.25 times the peak. The grid is judged at placement with the flow's own estimate and the
+real bump table, and at sign-off from the derivative's own peak run.

@@ -80,4 +80,39 @@ foreach clock {clk_core clk_reg} {
     puts "clock: $line"
   }
 }
+
+# clock pin slew
+# the worst rising or falling slew at the flops' and the macros' clock pins,
+# which sign-off holds under its clock slew limit at the typical corner
+proc pin_slew {pin corner} {
+  with_output_to_variable text [list report_slews -scene $corner $pin]
+  set values [regexp -all -inline {[0-9]+\.[0-9]+} [lindex [split [string trim $text] \n] end]]
+  if {![llength $values]} {
+    error "clock report: no slew at [get_full_name $pin]"
+  }
+  tcl::mathfunc::max {*}$values
+}
+set macro_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == $macro_clock_pin"]
+puts $report ""
+puts $report [format "%-6s %14s %14s %14s" corner flop_slew_ps macro_slew_ps worst_macro]
+foreach corner $view_corners {
+  set flop_worst 0.0
+  foreach clock {clk_core clk_reg} {
+    foreach pin [dict get $sinks $clock] {
+      set flop_worst [expr {max($flop_worst, [pin_slew $pin $corner])}]
+    }
+  }
+  set macro_worst 0.0
+  set macro_name ""
+  foreach pin $macro_pins {
+    set slew [pin_slew $pin $corner]
+    if {$slew > $macro_worst} {
+      set macro_worst $slew
+      set macro_name [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  set line [format "%-6s %14.1f %14.1f %14s" $corner $flop_worst $macro_worst $macro_name]
+  puts $report $line
+  puts "clock: $line"
+}
 close $report

@@ -221,6 +221,25 @@ foreach {inst feed} $macro_feeds {
   insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins [$inst getName]/$macro_clock_pin] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name $name -net_name $name
+  # a second buffer at the macro's clock pin leaves the long wire to the
+  # first one and gives the pin a short net
+  if {$macro_pin_buffer ne ""} {
+    set box [$pin getBBox]
+    set pin_x [expr {[$box xMin] / double($dbu) - $macro_pin_buffer_offset}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $macro_pin_buffer -load_pins [get_pins [$inst getName]/$macro_clock_pin] \
+      -location [list $pin_x $pin_y] -buffer_name ${name}_pin -net_name ${name}_pin
+  }
+}
+
+# the buffer that a macro's feed drives
+proc feed_buffer {pin} {
+  global macro_pin_buffer
+  set buffer [[driver_of [$pin getNet]] getInst]
+  if {$macro_pin_buffer ne ""} {
+    set buffer [[driver_of [[input_of $buffer] getNet]] getInst]
+  }
+  return $buffer
 }
 
 # macros off their aim choose again
@@ -238,7 +257,7 @@ for {set round 0} {$round < $macro_clock_rounds} {incr round} {
     dict set corrections $inst [expr {[dict get $corrections $inst] + $miss}]
     set feed [macro_feed $inst $port [dict get $corrections $inst]]
     lassign $feed net x y
-    set buffer [[driver_of [$pin getNet]] getInst]
+    set buffer [feed_buffer $pin]
     set input [input_of $buffer]
     $input disconnect
     $input connect $net

@@ -53,7 +53,12 @@ foreach lib [$db getLibs] {
 }
 set site_width [um [$site_object getWidth]]
 set row_height [um [$site_object getHeight]]
-lassign $frozen_core core_width core_height
+if {[llength $frozen_core]} {
+  lassign $frozen_core core_width core_height
+} else {
+  set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width - 1e-6) * $site_width}]
+  set core_height [expr {ceil($core_area / $core_width / $row_height - 1e-6) * $row_height}]
+}
 set margin_x [expr {$core_margin_sites * $site_width}]
 set margin_y [expr {$core_margin_rows * $row_height}]
 set core_lx $margin_x
@@ -65,8 +70,9 @@ set die_uy [expr {$core_uy + $margin_y}]
 
 puts [format "floorplan: cells %.1f um2 (%d flops, %.1f um2 more as scan flops), macros %.1f um2" \
   $cell_area $flop_count $scan_growth $macro_area]
-puts [format "floorplan: %.1f um2 at %.0f%% plus the %.0f um2 keep-out would give %.1f um2, the frozen core has %.1f um2" \
-  $design_area [expr {$utilization * 100}] $keepout_area $core_area [expr {$core_width * $core_height}]]
+puts [format "floorplan: %.1f um2 at %.0f%% plus the %.0f um2 keep-out would give %.1f um2, the %s core has %.1f um2" \
+  $design_area [expr {$utilization * 100}] $keepout_area $core_area \
+  [expr {[llength $frozen_core] ? "frozen" : "measured"}] [expr {$core_width * $core_height}]]
 puts [format "floorplan: core %.3f x %.3f um (aspect %.3f), die %.3f x %.3f um, utilization %.2f%%" \
   $core_width $core_height [expr {$core_width / $core_height}] $die_ux $die_uy \
   [expr {100.0 * $design_area / ($core_width * $core_height - $keepout_area)}]]

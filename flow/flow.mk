@@ -1,6 +1,6 @@
 LAYOUT_STAGES := floorplan grid place scan place_opt
 LAYOUT_RESULTS := $(LAYOUT_STAGES) ir ir-map layout-image
-LAYOUT_ENV = BUILD_DIR=$(BUILD) MACRO_LIBS="$(MACRO_LIBS)" FLOW_HOME=$(FLOW_HOME)
+LAYOUT_ENV = TOP=$(TOP) BUILD_DIR=$(BUILD) MACRO_LIBS="$(MACRO_LIBS)" FLOW_HOME=$(FLOW_HOME)
 OPENROAD ?= openroad
 PLACED_DEF ?= $(BUILD)/place_opt/place_opt.def
 
@@ -15,7 +15,7 @@ IR_INPUTS := flow/ir.tcl flow/bumps.tcl $(BUILD)/place_opt/place_opt.odb $(SDC_F
 # each stage reads the previous one's database and reruns only when the hash
 # of its inputs changes
 define layout_stage
-$(BUILD)/$(1)/inputs.sha: flow/settings.tcl $(2) FORCE
+$(BUILD)/$(1)/inputs.sha: flow/settings.tcl $(LEVEL_SETTINGS) $(2) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^),$$(PNR) -version)
 
 $(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sha
@@ -46,7 +46,7 @@ $(BUILD)/grid/bumps.csv $(BUILD)/grid/power_sources.toml: $(BUILD)/grid/grid.odb
 
 # IR estimate at placement
 # the drop at the estimated peak power, fed at the real bumps, and its map
-$(BUILD)/ir/inputs.sha: flow/settings.tcl $(IR_INPUTS) FORCE
+$(BUILD)/ir/inputs.sha: flow/settings.tcl $(LEVEL_SETTINGS) $(IR_INPUTS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(PNR) -version)
 
 $(BUILD)/ir/ir.txt: $(BUILD)/ir/inputs.sha
@@ -84,22 +84,25 @@ floorplan-check: $(PLACED_DEF) $(BUILD)/scan/chains.txt $(BUILD)/grid/bumps.csv
 # ImageMagick
 PICTURE_LEFS = $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACROS:%=$(KIT)/lef/%.lef)
 SIGNOFF_DIR = $(or $(SIGNOFF_OUT),build/signoff/$(TOP))
+# the released level's pictures and bump table keep their names, the
+# derivative's take its suffix
+DOC_SUFFIX = $(patsubst eumeces_prs%,%,$(TOP))
 IR_RESULTS = $(SIGNOFF_DIR)/report.json $(SIGNOFF_DIR)/ir/VDD.log $(SIGNOFF_DIR)/ir/VDD.voltage.csv \
   $(SIGNOFF_DIR)/ir/VSS.voltage.csv
 
-doc/layout.png: flow/unit_picture.py flow/pictures.py $(BUILD)/final/final.def
+doc/layout$(DOC_SUFFIX).png: flow/unit_picture.py flow/pictures.py $(BUILD)/final/final.def
 	python3 flow/unit_picture.py --def $(BUILD)/final/final.def --lef $(PICTURE_LEFS) -o $@
 
 $(IR_RESULTS):
 	@echo "$@ is missing: run make signoff first"; exit 1
 
 # the script fails unless the DEF is the one that this sign-off run read
-doc/ir_map.png: flow/ir_picture.py flow/pictures.py $(IR_RESULTS) $(BUILD)/final/final.def \
+doc/ir_map$(DOC_SUFFIX).png: flow/ir_picture.py flow/pictures.py $(IR_RESULTS) $(BUILD)/final/final.def \
   $(BUILD)/grid/bumps.csv signoff/$(TOP).toml
 	python3 flow/ir_picture.py --ir-dir $(SIGNOFF_DIR)/ir --report $(SIGNOFF_DIR)/report.json \
 	  --def $(BUILD)/final/final.def --lef $(PICTURE_LEFS) --bumps $(BUILD)/grid/bumps.csv \
 	  --config signoff/$(TOP).toml -o $@
 
 # the bump table that the grid was built from, for the hand-off
-doc/bumps.csv: $(BUILD)/grid/bumps.csv
+doc/bumps$(DOC_SUFFIX).csv: $(BUILD)/grid/bumps.csv
 	cp $< $@

@@ -23,7 +23,6 @@ EMPTY = {"taps", "decap", "fill"}
 # sign-off's macro figure holds the required estimate of each macro, which
 # the limits give, and the switching of the macros' own pins
 MACROS = "macros"
-LIMITS = Path("signoff/eumeces_prs.limits.toml")
 
 
 # the classes' dynamic power is listed apart from the leakage of all cells
@@ -38,10 +37,11 @@ def row_of(instance, kind):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: power_split.py CLASSES_TSV SIGNOFF_DIR")
+    if len(sys.argv) != 4:
+        sys.exit("usage: power_split.py CLASSES_TSV SIGNOFF_DIR LIMITS_TOML")
     classes_path = Path(sys.argv[1])
     signoff_dir = Path(sys.argv[2])
+    limits_path = Path(sys.argv[3])
     with classes_path.open() as file:
         kinds = {row["instance"]: row["class"] for row in csv.DictReader(file, delimiter="\t")}
     report = json.loads((signoff_dir / "report.json").read_text())
@@ -50,7 +50,7 @@ def main():
         if name not in figures:
             sys.exit(f"power split: figure {name} missing from {signoff_dir / 'report.json'}")
 
-    estimates = tomllib.loads(LIMITS.read_text())["power"]["macro_mw"]
+    estimates = tomllib.loads(limits_path.read_text())["power"]["macro_mw"]
     estimate_mw = 0.0
 
     dynamic = {key: 0.0 for key, _ in ROWS}
@@ -66,7 +66,7 @@ def main():
             leakage += float(row["leakage_w"])
             if kind == MACROS:
                 if row["cell"] not in estimates:
-                    sys.exit(f"power split: no estimate for macro {row['cell']} in {LIMITS}")
+                    sys.exit(f"power split: no estimate for macro {row['cell']} in {limits_path}")
                 estimate_mw += estimates[row["cell"]]
                 continue
             if kind in EMPTY:

@@ -158,5 +158,6 @@ POWER_SIGNOFF ?= build/signoff/$(TOP)
 
 .PHONY: power-split
 power-split: $(BUILD)/final/composition.txt flow/power_split.py
-	python3 flow/power_split.py $(BUILD)/final/composition_classes.tsv $(POWER_SIGNOFF) > $(BUILD)/final/power_split.txt
+	python3 flow/power_split.py $(BUILD)/final/composition_classes.tsv $(POWER_SIGNOFF) signoff/$(TOP).limits.toml \
+	  > $(BUILD)/final/power_split.txt
 	@cat $(BUILD)/final/power_split.txt

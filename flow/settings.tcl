@@ -1,4 +1,4 @@
-set top eumeces_prs
+set top [expr {[info exists ::env(TOP)] ? $::env(TOP) : "eumeces_prs"}]
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$top"}]
 
 # kit
@@ -37,9 +37,6 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHLx
 # floorplan
 set utilization 0.46
 set aspect_ratio 1.2
-# the core fixed at RTL freeze: 8,295 um2 of cells and SRAMs at 46% and 1.2:1,
-# plus the keep-out, rounded to whole sites and rows
-set frozen_core {148.77 123.93}
 # die margin around the core, a whole number of sites and rows
 set core_margin_sites 20
 set core_margin_rows 4
@@ -111,3 +108,7 @@ set macro_power_w 0.002
 set input_activity 0.5
 set logic_activity 0.2
 set ir_limit_pct 2.4
+
+# what differs between the levels: outline, and any setting above that a
+# level replaces
+source flow/levels/$top.tcl

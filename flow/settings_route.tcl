@@ -41,6 +41,10 @@ set clone_slew_aim 66
 set region_clock_buffer BUFx8_ASAP7_75t_L
 set macro_clock_pin clk
 set macro_clock_buffer BUFx4_ASAP7_75t_L
+# a level may add a buffer this far west of each macro's clock pin (um), which
+# the feed's buffer then drives; the released level has none
+set macro_pin_buffer {}
+set macro_pin_buffer_offset 2.0
 # macros are clocked this far ahead of the flops' mean at the slow corner,
 # from a free clock net within the reach, through a buffer and wire of about
 # these delays; the buffer drives the macro's 25 fF clock pin, so it is slow.
@@ -100,3 +104,6 @@ proc run_hook {name} {
     uplevel #0 [list source $path]
   }
 }
+
+# the level replaces any of these too
+source flow/levels/$top.tcl

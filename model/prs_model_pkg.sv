@@ -1,6 +1,6 @@
 package prs_model_pkg;
 
-  parameter int N_EXT = 4;
+  parameter int N_EXT = prs_level_pkg::N_EXT;
 
   typedef struct packed {
     logic [383:0] data;

@@ -123,7 +123,7 @@ module eumeces_prs_tb;
   wire reg_ack;
   wire [31:0] reg_rdata;
 
-  eumeces_prs dut (
+  `PRS_TOP dut (
     .clk_core    (clk_core),
     .clk_reg     (clk_reg),
     .rst_core_n  (rst_core_n),
@@ -909,6 +909,7 @@ module eumeces_prs_tb;
     task check_configuration();
       bit [31:0] rdata;
       read_reg(CONFIGURATION_ADDRESS, rdata);
+      $display("FIGURE extractors %0d", rdata);
       if (rdata !== 32'(N_EXT)) fail($sformatf("configuration word reads %h, N_EXT is %0d", rdata, N_EXT));
     endtask
 

@@ -1,0 +1,9 @@
+package prs_level_pkg;
+
+  // four extractors and ten srams
+  localparam int N_EXT = 4;
+
+  // 40 chains on clk_core and one on clk_reg
+  localparam int SCAN_CHAINS = 41;
+
+endpackage
