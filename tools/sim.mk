@@ -1,12 +1,12 @@
 # own simulations
-CHECKS_DIR := build/checks
+CHECKS_DIR := $(BUILD)/checks
 CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
 SRAM_MODELS := $(wildcard model/sram/*.sv)
 CHECK_TIMEOUT ?= 600
 
 # registers start unknown, and the kit's cell models run without their timing
 SIM_CHECK = timeout $(CHECK_TIMEOUT) $(SIM) sim --threads $(THREADS) --build-threads $(THREADS) \
-  --timescale 1ns/1ps -nospecify $(CELL_MODELS) $(SRAM_MODELS)
+  --timescale 1ns/1ps -nospecify -I rtl -D PRS_TOP=$(TOP) $(CELL_MODELS) $(SRAM_MODELS)
 
 # a run passes only when the simulator exits with 0 and the bench has printed
 # a clean summary, so a bench that stops early or times out fails
@@ -31,7 +31,7 @@ reset-check-rtl: $(CELL_MODELS)
 	$(call run_check,$(CHECKS_DIR)/reset_rtl.log,$(RTL) checks/reset_x_tb.sv --top reset_x_tb $(RESET_PLUSARGS),^reset check: 0 errors)
 
 reset-check-netlist: $(CELL_MODELS) $(RESET_NETLIST)
-	$(call run_check,$(CHECKS_DIR)/reset_netlist.log,$(RESET_NETLIST) checks/reset_x_tb.sv --top reset_x_tb $(RESET_PLUSARGS),^reset check: 0 errors)
+	$(call run_check,$(CHECKS_DIR)/reset_netlist.log,$(RESET_NETLIST) $(LEVEL_PACKAGE) checks/reset_x_tb.sv --top reset_x_tb $(RESET_PLUSARGS),^reset check: 0 errors)
 
 # scan shift
 # the trace writes the chain lengths and polarities for the bench even when it
@@ -65,15 +65,15 @@ scan-check: $(CELL_MODELS) $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_INVERSIONS)
 # holds every enable to the specification in every cycle of every run, on the
 # rtl or on ENABLE_NETLIST
 ENABLE_NETLIST ?=
-ENABLE_RUNS := $(shell python3 -c 'import json; print(" ".join(arg.split("=")[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
+ENABLE_RUNS := $(shell python3 -c 'import json; print(" ".join(arg.split("=")[1] for arg in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 ENABLE_DIR = $(CHECKS_DIR)/enable_$(if $(ENABLE_NETLIST),$(basename $(notdir $(ENABLE_NETLIST))),rtl)
-ENABLE_SOURCES = $(or $(ENABLE_NETLIST),$(RTL)) model/prs_model_pkg.sv tb/eumeces_prs_tb.sv tb/prs_enable_tb.sv
-ENABLE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+ENABLE_SOURCES = $(if $(ENABLE_NETLIST),$(ENABLE_NETLIST) $(LEVEL_PACKAGE),$(RTL)) model/prs_model_pkg.sv tb/eumeces_prs_tb.sv tb/prs_enable_tb.sv
+ENABLE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 
 .PHONY: enable-check
 enable-check: $(CELL_MODELS) $(ENABLE_NETLIST)
 	@mkdir -p $(ENABLE_DIR)
-	@test -n "$(ENABLE_RUNS)" || { echo "enable check: no bench runs in design.json"; exit 1; }
+	@test -n "$(ENABLE_RUNS)" || { echo "enable check: no bench runs in $(DESIGN_JSON)"; exit 1; }
 	@failed=0; for run in $(ENABLE_RUNS); do \
 	  log=$(ENABLE_DIR)/$$run.log; \
 	  $(SIM_CHECK) $(ENABLE_SOURCES) --top prs_enable_tb +test=$$run +period_ns=$(ENABLE_PERIOD) > $$log 2>&1; \

@@ -24,7 +24,7 @@ PLACED_DEF := $(BUILD)/$(PLACED_STAGE)/$(PLACED_STAGE).def
 SYNTH_LOGIC_VT ?= LVT
 SYNTH_DIR := $(BUILD)/synth
 
-$(SYNTH_DIR)/inputs.sha: tools/synth.tcl $(RTL) $(SDC_FUNC) $(MACRO_LIBS) FORCE
+$(SYNTH_DIR)/inputs.sha: tools/synth.tcl $(RTL) $(RTL_INCLUDES) $(SDC_FUNC) $(MACRO_LIBS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(SYNTH) --version; echo $(SYNTH_LOGIC_VT) $(THREADS))
 
 $(SYNTH_DIR)/netlist.v: $(SYNTH_DIR)/inputs.sha
@@ -71,7 +71,7 @@ EQUIV_STEP := eqcheck
 .PHONY: eqcheck
 eqcheck: $(EQUIV_DIR)/pass
 
-$(EQUIV_DIR)/inputs.sha: tools/eqcheck_job.tcl tools/eqcheck_names.tcl $(RTL) $(EQUIV_NETLIST) $(SYNTH_DIR)/netlist.v $(MACRO_LIBS) FORCE
+$(EQUIV_DIR)/inputs.sha: tools/eqcheck_job.tcl tools/eqcheck_names.tcl $(RTL) $(RTL_INCLUDES) $(EQUIV_NETLIST) $(SYNTH_DIR)/netlist.v $(MACRO_LIBS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(SYNTH) --version; $(EQUIV) --version)
 
 $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha
@@ -87,13 +87,15 @@ $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha
 	  status=$$?; tail -5 eqcheck/eqcheck.out; exit $$status
 	touch $@
 
-# rtl against the rtl of a base commit, registers paired by name
+# rtl against the rtl of a base commit, registers paired by name; the bases
+# are releases of the four-extractor level
 RTL_BASE ?= 37ec125
 RTL_EQUIV_DIR := $(BUILD)/rtl_equivalence
 BASE_FILES = python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))'
 
 .PHONY: rtl-equivalence
 rtl-equivalence: $(MACRO_LIBS)
+	@test "$(TOP)" = eumeces_prs || { echo "rtl equivalence: the base commits hold eumeces_prs alone"; exit 1; }
 	rm -rf $(RTL_EQUIV_DIR)
 	mkdir -p $(RTL_EQUIV_DIR)/base
 	@git rev-parse --verify --quiet "$(RTL_BASE)^{commit}" > /dev/null \
