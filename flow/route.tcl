@@ -62,7 +62,9 @@ global_route -end_incremental -congestion_report_file $stage_dir/congestion_repa
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+set hold_args [list -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent]
+run_hook route_hold_options
+repair_timing -hold {*}$hold_args
 file delete $stage_dir/congestion_repair_timing.rpt
 global_route -start_incremental
 detailed_placement

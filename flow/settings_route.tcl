@@ -78,6 +78,9 @@ set route_setup_margin 5
 # sign-off's extraction reads hold up to 8 ps below the flow's at FF, on the
 # scan inputs' first links, so routed hold keeps 10 ps
 set route_hold_margin 10
+# repair on global routes may also pad ends that meet the margin, which takes
+# setup slack from them; the repair on extracted wires mends what then misses
+set route_hold_padding 1
 # percent of the slew limit that repair on global routes keeps in hand
 set route_slew_margin 40
 set route_end_iterations 64

@@ -11,3 +11,9 @@ set frozen_core {151.254 126.090}
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set macro_pin_buffer BUFx4_ASAP7_75t_L
 set macro_buffer_delay 75
+
+# repair
+# padded hold ends took setup slack: on global routes two buffers went in after
+# an extractor's rank 7 index adder, whose hold met by 24 ps at SS and 66 ps at
+# FF without them, and made that template read the worst setup path (+36 ps)
+set route_hold_padding 0
