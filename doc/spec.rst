@@ -628,9 +628,9 @@ Trial synthesis
 
 The derivative's trial synthesis gives 33,744 cells, of which 14,354 are flops, and
 7,427 um2 of area by the Liberty figures, the twelve SRAMs' 897 um2 included (the released
-level: 30,144 cells, 13,934 flops, 6,745 um2 with ten SRAMs). Each
-extractor adds 209 cells of its own and about 1,600 more in the byte selects, the fixed
-fields and the merge, all of which read the extracted fields.
+level: 30,144 cells, 13,934 flops, 6,745 um2 with ten SRAMs). By unit, in a run that keeps the modules
+apart (``make synth-units``), each extractor holds about 1,300 cells, its byte selects and
+mask included, and the merge grows by about 390 cells an extractor, from 7,997 to 8,770.
 
 Outline
 ~~~~~~~
