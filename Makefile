@@ -98,7 +98,7 @@ signoff: $(SYNTH_DIR)/netlist.v $(BUILD)/final/final.def $(BUILD)/final/final.gd
 # gate and sram enables, a shift through every chain of the final netlist, and
 # the floorplan targets of the placed and of the routed design
 own-checks: $(BUILD)/final/final.v
-	$(MAKE) --no-print-directory reset-check
+	$(MAKE) --no-print-directory reset-check RESET_NETLIST=$(BUILD)/final/final.v
 	$(MAKE) --no-print-directory enable-check ENABLE_NETLIST=$(BUILD)/final/final.v
 	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(BUILD)/final/final.v SCAN_CHAINS=$(BUILD)/cts/chains.txt
 	$(MAKE) --no-print-directory floorplan-check
