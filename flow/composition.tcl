@@ -106,12 +106,17 @@ foreach inst [$block getInsts] {
   dict set class_of $inst $class
 }
 
-# the buffer on each macro's clock pin belongs to the tree
+# the buffers that feed each macro's clock pin belong to the tree, one at the
+# pin and, where the level asks for it, one that drives the wire to it
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set driver [driver_of [[$inst findITerm $macro_clock_pin] getNet]]
-  if {$driver ne "NULL" && [dict get $class_of [$driver getInst]] eq "unclassified"} {
-    dict set class_of [$driver getInst] clock_tree
+  while {$driver ne "NULL" && [dict get $class_of [$driver getInst]] eq "unclassified"} {
+    set buffer [$driver getInst]
+    dict set class_of $buffer clock_tree
+    set inputs [inputs_of $buffer]
+    if {[llength $inputs] != 1} break
+    set driver [driver_of [[lindex $inputs 0] getNet]]
   }
 }
 
