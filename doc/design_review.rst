@@ -200,7 +200,8 @@ check or flow run that covers it.
      - not a fault
      - The 21 mV is the block's own limit and the design is flat, so the locked 2.4% stands.
        The integration notes give each level's drop at 1.25 times its peak.
-     - sign-off's ``ir`` at the peak window on the derivative, and the integration notes
+     - sign-off's ``ir`` at the peak window on the derivative, which measured 15.4 mV at 1.25
+       times and so leaves 5.6 mV (run record "Derivative sign-off"), and the integration notes
    * - X1
      - The outline was sized from 6,637 um2 of cells, while the trial synthesis reported
        7,427 um2, which would put the core at 50% instead of 46%.

@@ -1,10 +1,12 @@
 Integration notes
 =================
 
-The chip places eight copies of ``eumeces_prs``, an ingress and an egress parser in each of
-its four pipes. Each copy takes the header window from the header FIFO, which abuts its west
-edge, and sends its key to the match stage, one block to the east. Function, ports and
-registers are given in the specification and the interface specification.
+The chip places eight copies of the parser, an ingress and an egress parser in each of its
+four pipes, either as ``eumeces_prs`` (four extractors, release 1.2) or as
+``eumeces_prs_x6`` (six extractors, the section "Derivative with six extractors"). Each copy
+takes the header window from the header FIFO, which abuts its west edge, and sends its key
+to the match stage, one block to the east. Function, ports and registers are given in the
+specification and the interface specification.
 
 Views
 -----
@@ -320,6 +322,132 @@ Layout around and over the block
   but it moves the register port to the north edge, the keep-out to 40% of the height and the
   bumps against the grid, so the block's grid analysis and its sense-bump choice would not
   hold. Only R0 is signed off.
+
+Derivative with six extractors
+------------------------------
+
+``eumeces_prs_x6`` is the same block with six extractors and twelve SRAMs. Its ports,
+registers, clocks, resets, scan ports and port budgets are those of ``eumeces_prs``, and so is
+everything above unless this section says otherwise. Its views carry its own name and are
+built into ``build/eumeces_prs_x6/views`` by ``make TOP=eumeces_prs_x6 views``, so one chip
+library can hold both blocks. Figures here come from its recorded sign-off run (run record
+"Derivative sign-off") and the flow's reports of the same build.
+
+The block is 153.414 x 128.250 um, with a core of 151.254 x 126.090 um inset by 1.08 um. The
+keep-out spans 44.02 to 64.02 um across and 66.73 to 86.73 um up. Pins keep the released
+level's edges, layers and pitches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - span (um from the lower-left corner)
+   * - west
+     - ``hdr_data``, 520 pins
+     - M4
+     - 39.2 to 89.1
+   * - west
+     - ``hdr_data``, the other 504 pins, then ``hdr_valid``, ``hdr_port``, ``hdr_len``
+     - M6
+     - 23.1 to 105.2
+   * - east
+     - ``key_*``
+     - M4
+     - 19.0 to 109.2
+   * - south
+     - ``clk_core``, ``clk_reg``, ``rst_core_n``, ``rst_reg_n``, ``reg_*``
+     - M5
+     - 67.9 to 85.5
+   * - north
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - M5
+     - 21.9 to 132.2
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean insertion delay
+     - earliest to latest register
+     - port registers' largest distance from the mean
+   * - ``clk_core``
+     - SS
+     - 371.1 ps
+     - 342.5 to 404.4 ps
+     - 28.4 ps
+   * - ``clk_core``
+     - TT
+     - 276.4 ps
+     - 255.5 to 301.1 ps
+     - 21.3 ps
+   * - ``clk_core``
+     - FF
+     - 224.1 ps
+     - 207.6 to 242.0 ps
+     - 15.3 ps
+   * - ``clk_reg``
+     - SS
+     - 115.7 ps
+     - 111.8 to 119.7 ps
+     - 4.0 ps
+   * - ``clk_reg``
+     - TT
+     - 82.3 ps
+     - 79.3 to 85.7 ps
+     - 3.4 ps
+   * - ``clk_reg``
+     - FF
+     - 64.1 ps
+     - 61.5 to 67.0 ps
+     - 2.8 ps
+
+Its 41 chains hold 356 or 357 flops each on ``clk_core`` (chains 0 to 39) and 83 on
+``clk_reg`` (chain 40). The views check found the functional SS model within 1.37 ps of the
+block's own timing, and the shift models within 1.50, 1.12 and 1.17 ps at SS, TT and FF.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The derivative's bumps are computed from its own die with the same anchor, so the bump
+positions are those of the released level and the sense bump is again the VDD bump at
+(60, 60) um. Its bump assignment is ``doc/bumps_x6.csv`` and its peak-load map
+``doc/ir_map_x6.png``, drawn at its own peak window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``eumeces_prs``
+     - ``eumeces_prs_x6``
+   * - power at the peak
+     - 72.0 mW (20.0 mW SRAM estimate)
+     - 79.7 mW (24.0 mW SRAM estimate)
+   * - worst drop at the peak, VDD and VSS
+     - 13.39 mV, 12.29 mV
+     - 11.79 mV, 12.29 mV
+   * - worst drop at 1.25 times the peak
+     - 16.7 mV
+     - 15.4 mV
+   * - left for the package and the chip of the 21 mV
+     - 4.3 mV
+     - 5.6 mV
+
+The derivative leaves the chip more of the 21 mV than the released level, although it draws
+more. The plan had scaled the released level's drop by power and expected 18.4 mV at 1.25
+times, which would have left 2.6 mV. The measured worst VDD point lies at the north-east
+layout table instead of at the SRAM clock buffers west of the sense bump, where the released
+level has it, and the worst VSS point at template 3's SRAM, as on the released level.
+
+Sign-off reports an SRAM power (``macro_power_mw``) of 20.4 mW for release 1.2 and 24.5 mW for
+the derivative. The required estimate is 2 mW a macro, 20.0 and 24.0 mW. The rest, 0.4 and
+0.49 mW, is the switching of the nets at the SRAMs' input pins, which the logic that drives
+them draws and which sign-off books to the macros (``make power-split``). Both are part of the
+total either way, and the estimate that the requirements give is 20.0 and 24.0 mW.
+
+A chip with eight derivatives budgets 637 mW at the peak, 192 mW of it SRAM estimates.
 
 Estimates and what was not checked
 ----------------------------------

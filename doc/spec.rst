@@ -722,3 +722,9 @@ Release 1.2's sign-off (commit 4298034) measured 13.39 mV on VDD and 12.29 mV on
 peak, within the grid's budget of 16.5 mV and the 16.8 mV allowed, and 18.4 and 16.9 mV at
 1.25 times the peak. The grid is judged at placement with the flow's own estimate and the
 real bump table, and at sign-off from the derivative's own peak run.
+
+The recorded sign-off of the derivative (design commit b103f47) measured 43,435 placed
+instances, 79.7 mW at its peak window with 24.0 mW of SRAM estimate, and worst drops of
+11.79 mV on VDD and 12.29 mV on VSS, 14.7 and 15.4 mV at 1.25 times, below the scaled
+estimate. The worst VDD point lies at the north-east layout table, where the released level's
+lies at its SRAM clock buffers west of the sense bump.

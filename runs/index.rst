@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow that decided something. Slack is at the SS corner with the
 functional constraints, 5% derates and 25 ps of uncertainty, from the flow's own timer unless
-the row says sign-off. Area is standard-cell area without the SRAMs (721 um2 for the ten of the final design). Records of the
+the row says sign-off. Area is standard-cell area without the SRAMs (721 um2 for the ten of the released level, 897 um2 for the derivative's twelve). Records of the
 runs are listed below the table.
 
 .. list-table::
@@ -323,6 +323,116 @@ runs are listed below the table.
      - 8,158
      - 40,218
 
+   * - :doc:`x6-trial-synthesis`
+     - 6371e02
+     - synthesis of the derivative
+     - -12 (estimate)
+     - n/a
+     - not timed
+     - n/a
+     - n/a
+     - 6,530
+     - 33,744 cells
+
+   * - :doc:`x6-floorplan` (placement)
+     - 6371e02
+     - placement repair, derivative
+     - +41
+     - 0
+     - not timed
+     - not routed
+     - n/a
+     - 7,975
+     - 37,276
+
+   * - :doc:`x6-floorplan` (global routes)
+     - b103f47
+     - global route and repair, derivative
+     - +28
+     - 0
+     - repaired, 10 ps kept
+     - 0
+     - not routed
+     - 8,630
+     - 42,575
+
+   * - :doc:`x6-floorplan` (IR estimate)
+     - b103f47
+     - IR estimate at placement, derivative
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12.11 mV VDD, 9.21 mV VSS
+
+   * - :doc:`x6-setup` (run 1)
+     - 6371e02
+     - flow to the final stage, sign-off slack only
+     - +38.0 (sign-off SS)
+     - 0
+     - +8.7 (sign-off FF)
+     - 0
+     - 0 router violations
+     - 8,745
+     - 44,006
+
+   * - :doc:`x6-setup` (run 2, SRAM clocks led by 130 ps)
+     - 6371e02 with the lead changed
+     - flow, figures not kept
+     - +5 (flow)
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+
+   * - :doc:`x6-setup` (run 3, hold repair asked for 45 ps of setup)
+     - 6371e02 with the hold repair changed
+     - flow to the final stage
+     - +36 (flow)
+     - 0
+     - repaired, 10 ps kept
+     - 0
+     - 0 router violations
+     - 8,745
+     - 44,006
+
+   * - :doc:`x6-setup` (run 4, no padding after the tree either)
+     - b103f47 with the tree stage changed
+     - flow to the final stage
+     - +31 (flow)
+     - 0
+     - repaired, 10 ps kept
+     - 0
+     - 0 router violations
+     - 8,686
+     - 43,309
+
+   * - :doc:`x6-setup` (run 5, no padding on global routes)
+     - b103f47
+     - flow to the final stage, sign-off slack only
+     - +72.8 (sign-off SS)
+     - 0
+     - +6.8 (sign-off FF)
+     - 0
+     - 0 router violations
+     - 8,695
+     - 43,447
+
+   * - :doc:`x6-signoff`
+     - a90f610 (design b103f47)
+     - sign-off PASS of the derivative, both modes, every corner
+     - +72.8 (SS)
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0 beyond stock rules
+     - 8,695
+     - 43,435
+
 .. toctree::
    :hidden:
 
@@ -344,3 +454,7 @@ runs are listed below the table.
    peak-window
    peak-power
    release-1.2
+   x6-trial-synthesis
+   x6-floorplan
+   x6-setup
+   x6-signoff
