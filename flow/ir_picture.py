@@ -91,6 +91,24 @@ def read_window(path, report):
     return bounds
 
 
+# the limits' fixed figure for each SRAM. sign-off's macro power adds the
+# switching of the nets at the SRAMs' pins, which their drivers draw
+def sram_estimate(path, srams):
+    with open(path, "rb") as stream:
+        config = tomllib.load(stream)
+    include = config.get("include")
+    if include:
+        with open(include, "rb") as stream:
+            config = tomllib.load(stream)
+    estimates = config.get("power", {}).get("macro_mw", {})
+    total = 0.0
+    for sram in srams:
+        if sram.master not in estimates:
+            raise PictureError(f"{path}: no power.macro_mw for {sram.master}")
+        total += float(estimates[sram.master])
+    return total
+
+
 def read_sources(path, bumps):
     with open(path, "rb") as stream:
         config = tomllib.load(stream)
@@ -147,7 +165,6 @@ def main():
 
     report = json.loads(Path(options.report).read_text())
     power_mw = float(report["figures"]["power_mw"])
-    macro_mw = float(report["figures"].get("macro_power_mw", 0.0))
 
     # the layout must be the one that sign-off judged
     if file_sha256(options.def_path) not in report.get("inputs", {}).values():
@@ -156,6 +173,7 @@ def main():
     design = read_def(options.def_path, masters)
     die_x0, die_y0, die_x1, die_y1 = design.die
     srams = design.blocks(masters)
+    estimate_mw = sram_estimate(options.config, srams)
 
     supply = read_supply(Path(options.ir_dir) / "VDD.log")
     rails = {}
@@ -198,7 +216,7 @@ def main():
     canvas = Canvas(options.width, height)
     window_from, window_to = read_window(options.config, report)
     canvas.text(margin, 22, f"Static IR drop, peak window {window_from:,.0f} to {window_to:,.0f} ns: "
-                f"{power_mw:.1f} mW with {macro_mw:.1f} mW of estimated SRAM power, worst pin in each "
+                f"{power_mw:.1f} mW, {estimate_mw:.1f} mW of it the SRAM estimate, worst pin in each "
                 f"{options.bin:g} um bin", size=14, bold=True)
 
     for index, rail in enumerate(("VDD", "VSS")):

@@ -64,6 +64,9 @@ Own checks
    floorplan: 17 passed, 0 failed        (placed design)
    floorplan: 16 passed, 0 failed        (routed design, utilization printed only)
 
+``make ci``, which runs both levels side by side at 4 threads each, passed from a clean clone
+of a90f610 in 973 seconds, with this sign-off running on the same machine.
+
 The three clock gates that the enable check leaves out are the two read-word gates, whose
 enable the specification does not state, and the core's read-word gate's clone. The views
 check of the same build passed, with the functional SS model within 1.37 ps of the block's
