@@ -442,10 +442,11 @@ layout table instead of at the SRAM clock buffers west of the sense bump, where 
 level has it, and the worst VSS point at template 3's SRAM, as on the released level.
 
 Sign-off reports an SRAM power (``macro_power_mw``) of 20.4 mW for release 1.2 and 24.5 mW for
-the derivative. The required estimate is 2 mW a macro, 20.0 and 24.0 mW. The rest, 0.4 and
-0.49 mW, is the switching of the nets at the SRAMs' input pins, which the logic that drives
-them draws and which sign-off books to the macros (``make power-split``). Both are part of the
-total either way, and the estimate that the requirements give is 20.0 and 24.0 mW.
+the derivative, and release 1.2's IR map gave the first in its title. The SRAM estimate is
+20.0 and 24.0 mW, 2 mW a macro as the requirements give it, and that is the figure the
+README, these notes and the maps now state. The rest, 0.38 and 0.49 mW, is the switching of
+the nets at the SRAMs' input pins, which the logic that drives them draws and which sign-off
+books to the macros (``make power-split``). The totals count it once either way.
 
 A chip with eight derivatives budgets 637 mW at the peak, 192 mW of it SRAM estimates.
 

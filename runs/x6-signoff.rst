@@ -113,7 +113,7 @@ Results
      - 71.99 mW
      - 79.67 mW
    * - sign-off's macro figure: estimate and the SRAM pins' switching
-     - 20.0 mW and 0.4 mW
+     - 20.0 mW and 0.38 mW
      - 24.0 mW and 0.49 mW
    * - worst drop at the peak, VDD and VSS
      - 13.39 mV, 12.29 mV
