@@ -65,7 +65,10 @@ Own checks
    floorplan: 16 passed, 0 failed        (routed design, utilization printed only)
 
 ``make ci``, which runs both levels side by side at 4 threads each, passed from a clean clone
-of a90f610 in 973 seconds, with this sign-off running on the same machine.
+of a90f610 in 973 seconds, with this sign-off running on the same machine, and from a clean
+clone of 7b27bac in 1,085 seconds. ``make`` from another clean clone of 7b27bac built both
+levels in 20 minutes, beside that CI run, and gave each level's final DEF and netlist byte for
+byte as signed off.
 
 The three clock gates that the enable check leaves out are the two read-word gates, whose
 enable the specification does not state, and the core's read-word gate's clone. The views

@@ -169,5 +169,5 @@ merge), OpenROAD (placement-stage pictures), Python 3 with numpy and ImageMagick
 DejaVu fonts (hand-off pictures), make and Tcl.
 
 The test command is `make ci` (run by `.ci/run`, which installs make, Tcl and Python). It runs
-both levels side by side at 4 threads each, and took 16 minutes from a clean clone of commit
-a90f610, with a sign-off run on the same machine.
+both levels side by side at 4 threads each, and took 16 and 18 minutes from clean clones of
+commits a90f610 and 7b27bac, with other runs on the same machine.
