@@ -1,5 +1,5 @@
 Derivative floorplan and placement
-=================================
+==================================
 
 The derivative's floorplan, grid and placement (commit 6371e02; the same stages at b103f47,
 which changes only the routing stage) follow its section of the specification. The
