@@ -89,8 +89,14 @@ figure = "bench_extractors"
 min = 6
 max = 6
 
-# outline: a rectangle 1.2 times as wide as it is high; its area joins at the
-# derivative's RTL freeze
+# outline fixed at the derivative's RTL freeze: the synthesized cell and SRAM area
+# at 46% utilization plus the 400 um2 keep-out gives a core of 151.254 x 126.090 um,
+# and the die adds the margin of 1.08 um on each side (153.414 x 128.250 um)
+[[goal]]
+figure = "die_area_um2"
+min = 19674
+max = 19676
+
 [[goal]]
 figure = "die_aspect"
 value = "die_width_um / die_height_um"
