@@ -1,4 +1,5 @@
 name,figure,value
+eumeces_prs,bench_extractors,4
 eumeces_prs,bench_headers_per_cycle,1
 eumeces_prs,bench_latency_cycles,12
 eumeces_prs,bench_peak_end_ns,31940.6
