@@ -2,6 +2,14 @@
 # TOP= runs for each level, and ci runs them side by side
 LEVELS := eumeces_prs eumeces_prs_x6
 
+# ECOs on a level's routed design, each with its own build folder and sign-off;
+# they follow the levels, and take only the goals of a routed design
+ECOS := eumeces_prs_eco1
+ECO_LEVEL_eumeces_prs_eco1 := eumeces_prs
+ECO_SCRIPT_eumeces_prs_eco1 := eco/sram_clock_pins.tcl
+ECO_GOALS := all signoff own-checks gds views views-check view-compare clock-report sram-paths composition power-split
+ECO_ONLY_GOALS := view-compare
+
 ifeq ($(TOP),)
 
 .DEFAULT_GOAL := all
@@ -9,7 +17,9 @@ LEVEL_GOALS := $(or $(filter-out ci,$(MAKECMDGOALS)),all)
 .PHONY: $(LEVEL_GOALS) ci
 
 $(LEVEL_GOALS):
-	@for level in $(LEVELS); do $(MAKE) --no-print-directory TOP=$$level $@ || exit 1; done
+	@for level in $(if $(filter $@,$(ECO_ONLY_GOALS)),,$(LEVELS)) $(if $(filter $@,$(ECO_GOALS)),$(ECOS)); do \
+	  $(MAKE) --no-print-directory TOP=$$level $@ || exit 1; \
+	done
 
 ci:
 	@mkdir -p build
@@ -22,7 +32,21 @@ ci:
 
 else
 
+# an ECO builds its level's design from the level's routed database, in a
+# folder of its own, and is signed off under its own name
+ifneq ($(filter $(TOP),$(ECOS)),)
+ECO := $(TOP)
+override TOP := $(ECO_LEVEL_$(ECO))
+ECO_SCRIPT := $(ECO_SCRIPT_$(ECO))
+BUILD := build/$(ECO)
+LEVEL_BUILD := build/$(TOP)
+endif
+CONFIG := $(or $(ECO),$(TOP))
+
 BUILD ?= build/$(TOP)
+# the routed level whose synthesis, scan order and bumps a build shares
+LEVEL_DIR := $(or $(LEVEL_BUILD),$(BUILD))
+CHAIN_ORDER := $(LEVEL_DIR)/cts/chains.txt
 FLOW_HOME ?= /opt/orfs/flow
 KIT := $(FLOW_HOME)/platforms/asap7
 
@@ -43,7 +67,7 @@ MACRO_LIBS := $(MACROS:%=$(BUILD)/lib/%.lib)
 # that compares with it; the command refuses both at once
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
-signoff_run = signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)$(1)) signoff/$(TOP).toml
+signoff_run = signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)$(1)) signoff/$(CONFIG).toml
 
 # the layout stage whose netlist and DEF the CI checks
 PLACED_STAGE ?= place_opt
@@ -77,7 +101,7 @@ $(BUILD)/lib/%.lib: $(KIT)/lib/NLDM/%.lib scripts/liberty_without_power.tcl
 	tclsh scripts/liberty_without_power.tcl $< $@
 
 # targets
-all: synth $(lastword $(LAYOUT_STAGES)) gds views views-check clock-report
+all: $(if $(ECO),,synth) $(lastword $(LAYOUT_STAGES)) gds views views-check clock-report
 
 synth: $(SYNTH_DIR)/netlist.v
 
@@ -90,19 +114,21 @@ early: $(PLACED_DEF) $(MACRO_LIBS)
 	$(call signoff_run,.early) --early $(PLACED_DEF)
 
 # the whole sign-off, from the routed layout of the default build folder
-signoff: $(SYNTH_DIR)/netlist.v $(BUILD)/final/final.def $(BUILD)/final/final.gds $(MACRO_LIBS)
+signoff: $(LEVEL_DIR)/synth/netlist.v $(BUILD)/final/final.def $(BUILD)/final/final.gds $(MACRO_LIBS)
 	$(call signoff_run)
 	$(MAKE) --no-print-directory own-checks
 
 # the project's own checks of the final design: reset from unknown, the clock
-# gate and sram enables, a shift through every chain of the final netlist, and
-# the floorplan targets of the placed and of the routed design
+# gate and sram enables, a shift through every chain of the final netlist, the
+# floorplan targets of the placed and of the routed design, and for an ECO its
+# views against the level's
 own-checks: $(BUILD)/final/final.v
 	$(MAKE) --no-print-directory reset-check RESET_NETLIST=$(BUILD)/final/final.v
 	$(MAKE) --no-print-directory enable-check ENABLE_NETLIST=$(BUILD)/final/final.v
-	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(BUILD)/final/final.v SCAN_CHAINS=$(BUILD)/cts/chains.txt
-	$(MAKE) --no-print-directory floorplan-check
-	$(LAYOUT_ENV) FLOORPLAN_FINAL=1 tclsh checks/floorplan_check.tcl $(BUILD)/final/final.def
+	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(BUILD)/final/final.v SCAN_CHAINS=$(CHAIN_ORDER)
+	$(MAKE) --no-print-directory TOP=$(TOP) floorplan-check
+	$(LAYOUT_ENV) BUILD_DIR=$(LEVEL_DIR) FLOORPLAN_FINAL=1 tclsh checks/floorplan_check.tcl $(BUILD)/final/final.def
+	$(if $(ECO),$(MAKE) --no-print-directory view-compare)
 
 # ci
 # steps run in order and stop at the first failure, since later ones read

@@ -115,4 +115,15 @@ foreach corner $view_corners {
   puts $report $line
   puts "clock: $line"
 }
+
+# each macro's clock pin
+puts $report ""
+puts $report [format "%-44s %-6s %10s %8s" macro corner arrival_ps slew_ps]
+foreach pin $macro_pins {
+  foreach corner $view_corners {
+    set line [format "%-44s %-6s %10.1f %8.1f" [get_full_name [get_cells -of_objects $pin]] $corner \
+      [clock_arrival $pin clk_core $corner] [pin_slew $pin $corner]]
+    puts $report $line
+  }
+}
 close $report

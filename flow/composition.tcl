@@ -331,8 +331,10 @@ proc hold_skew {launch capture} {
   return $skew
 }
 
-# scan order as stitched, and as ordered by clock leaf once the tree is built
-set chains_path $build_dir/cts/chains.txt
+# scan order as stitched, and as ordered by clock leaf once the tree is built;
+# an ECO keeps its level's
+set level_dir [expr {[info exists ::env(LEVEL_BUILD_DIR)] ? $::env(LEVEL_BUILD_DIR) : $build_dir}]
+set chains_path $level_dir/cts/chains.txt
 if {$stage in {floorplan grid place scan place_opt}} {
   set chains_path $build_dir/scan/chains.txt
 }

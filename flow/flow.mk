@@ -1,6 +1,7 @@
 LAYOUT_STAGES := floorplan grid place scan place_opt
 LAYOUT_RESULTS := $(LAYOUT_STAGES) ir ir-map layout-image
-LAYOUT_ENV = TOP=$(TOP) BUILD_DIR=$(BUILD) MACRO_LIBS="$(MACRO_LIBS)" FLOW_HOME=$(FLOW_HOME)
+LAYOUT_ENV = TOP=$(TOP) BUILD_DIR=$(BUILD) MACRO_LIBS="$(MACRO_LIBS)" FLOW_HOME=$(FLOW_HOME) \
+  $(if $(LEVEL_BUILD),LEVEL_BUILD_DIR=$(LEVEL_BUILD))
 OPENROAD ?= openroad
 PLACED_DEF ?= $(BUILD)/place_opt/place_opt.def
 
@@ -19,7 +20,7 @@ $(BUILD)/$(1)/inputs.sha: flow/settings.tcl $(LEVEL_SETTINGS) $(2) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^),$$(PNR) -version)
 
 $(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sha
-	$$(LAYOUT_ENV) $$(PNR) flow/$(3).tcl > $$(@D)/$(1).log 2>&1 || { tail -30 $$(@D)/$(1).log; exit 1; }
+	$$(LAYOUT_ENV) $$(PNR) $(3) > $$(@D)/$(1).log 2>&1 || { tail -30 $$(@D)/$(1).log; exit 1; }
 	@grep -h "^$(1):\|^figure:\|^scan:\|^grid:\|^floorplan:" $$(@D)/$(1).log | head -60 || true
 
 $(BUILD)/$(1)/$(1).def: $(BUILD)/$(1)/$(1).odb
@@ -29,11 +30,11 @@ $(BUILD)/$(1)/$(1).def: $(BUILD)/$(1)/$(1).odb
 $(1): $(BUILD)/$(1)/$(1).odb
 endef
 
-$(eval $(call layout_stage,floorplan,$(FLOORPLAN_INPUTS),floorplan))
-$(eval $(call layout_stage,grid,$(GRID_INPUTS),pdn))
-$(eval $(call layout_stage,place,$(PLACE_INPUTS),place))
-$(eval $(call layout_stage,scan,$(SCAN_INPUTS),scan_stitch))
-$(eval $(call layout_stage,place_opt,$(PLACE_OPT_INPUTS),place_opt))
+$(eval $(call layout_stage,floorplan,$(FLOORPLAN_INPUTS),flow/floorplan.tcl))
+$(eval $(call layout_stage,grid,$(GRID_INPUTS),flow/pdn.tcl))
+$(eval $(call layout_stage,place,$(PLACE_INPUTS),flow/place.tcl))
+$(eval $(call layout_stage,scan,$(SCAN_INPUTS),flow/scan_stitch.tcl))
+$(eval $(call layout_stage,place_opt,$(PLACE_OPT_INPUTS),flow/place_opt.tcl))
 
 $(BUILD)/scan/chains.txt $(BUILD)/scan/scan.v: $(BUILD)/scan/scan.odb
 	@test -f $@
@@ -83,7 +84,7 @@ floorplan-check: $(PLACED_DEF) $(BUILD)/scan/chains.txt $(BUILD)/grid/bumps.csv
 # each rail from sign-off's own per-pin voltages, drawn with numpy and
 # ImageMagick
 PICTURE_LEFS = $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACROS:%=$(KIT)/lef/%.lef)
-SIGNOFF_DIR = $(or $(SIGNOFF_OUT),build/signoff/$(TOP))
+SIGNOFF_DIR = $(or $(SIGNOFF_OUT),build/signoff/$(CONFIG))
 # the released level's pictures and bump table keep their names, the
 # derivative's take its suffix
 DOC_SUFFIX = $(patsubst eumeces_prs%,%,$(TOP))
@@ -98,10 +99,10 @@ $(IR_RESULTS):
 
 # the script fails unless the DEF is the one that this sign-off run read
 doc/ir_map$(DOC_SUFFIX).png: flow/ir_picture.py flow/pictures.py $(IR_RESULTS) $(BUILD)/final/final.def \
-  $(BUILD)/grid/bumps.csv signoff/$(TOP).toml
+  $(BUILD)/grid/bumps.csv signoff/$(CONFIG).toml
 	python3 flow/ir_picture.py --ir-dir $(SIGNOFF_DIR)/ir --report $(SIGNOFF_DIR)/report.json \
 	  --def $(BUILD)/final/final.def --lef $(PICTURE_LEFS) --bumps $(BUILD)/grid/bumps.csv \
-	  --config signoff/$(TOP).toml -o $@
+	  --config signoff/$(CONFIG).toml -o $@
 
 # the bump table that the grid was built from, for the hand-off
 doc/bumps$(DOC_SUFFIX).csv: $(BUILD)/grid/bumps.csv

@@ -10,10 +10,20 @@ ROUTE_INPUTS := flow/route.tcl $(ROUTE_SETTINGS) $(BUILD)/cts/cts.odb
 FINAL_INPUTS := flow/final.tcl $(ROUTE_SETTINGS) $(BUILD)/route/route.odb
 
 # clock gates by region, clock tree, routing and the final database
-$(eval $(call layout_stage,clock_gates,$(GATES_INPUTS),clock_gates))
-$(eval $(call layout_stage,cts,$(CTS_INPUTS),cts))
-$(eval $(call layout_stage,route,$(ROUTE_INPUTS),route))
-$(eval $(call layout_stage,final,$(FINAL_INPUTS),final))
+$(eval $(call layout_stage,clock_gates,$(GATES_INPUTS),flow/clock_gates.tcl))
+$(eval $(call layout_stage,cts,$(CTS_INPUTS),flow/cts.tcl))
+$(eval $(call layout_stage,route,$(ROUTE_INPUTS),flow/route.tcl))
+ifeq ($(ECO),)
+$(eval $(call layout_stage,final,$(FINAL_INPUTS),flow/final.tcl))
+else
+# an ECO's script takes the final stage's place, on the level's routed
+# database, whose files the level's own make brings up to date
+ECO_INPUTS := $(ECO_SCRIPT) $(ROUTE_SETTINGS) $(LEVEL_BUILD)/final/final.odb $(LEVEL_BUILD)/final/final.spef
+$(eval $(call layout_stage,final,$(ECO_INPUTS),$(ECO_SCRIPT)))
+
+$(addprefix $(LEVEL_BUILD)/,final/final.odb final/final.spef final/final.def synth/netlist.v cts/chains.txt): FORCE
+	@$(MAKE) --no-print-directory TOP=$(TOP) $@
+endif
 
 $(BUILD)/final/final.v: $(BUILD)/final/final.odb
 	@test -f $@
@@ -91,7 +101,7 @@ $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v: $(VIEW_DIR)/$(TOP)_$(firstword $(VI
 # the scan chains as traced in the final netlist, from scan_in to scan_out,
 # with each flop's inversion; the script fails where the netlist departs from
 # the flow's chain order
-$(VIEW_DIR)/$(TOP)_chains.txt: flow/scan_chain_file.py $(BUILD)/final/final.v $(BUILD)/cts/chains.txt
+$(VIEW_DIR)/$(TOP)_chains.txt: flow/scan_chain_file.py $(BUILD)/final/final.v $(CHAIN_ORDER)
 	@mkdir -p $(@D)
 	python3 $^ $@
 
@@ -103,6 +113,25 @@ $(VIEW_DIR)/$(TOP).gds: $(BUILD)/final/final.gds
 .PHONY: views
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
+
+# the chip's view of an ECO's block: every timing model's port arcs within
+# 1 ps of the level's, and the same LEF
+LEVEL_VIEWS := $(if $(ECO),$(patsubst $(BUILD)/%,$(LEVEL_BUILD)/%,$(filter %.lib %.lef,$(VIEW_FILES))))
+
+ifneq ($(ECO),)
+$(LEVEL_VIEWS): FORCE
+	@$(MAKE) --no-print-directory TOP=$(TOP) $@
+endif
+
+.PHONY: view-compare
+view-compare: $(filter %.lib %.lef,$(VIEW_FILES)) $(LEVEL_VIEWS) checks/compare_liberty.py
+	@test -n "$(LEVEL_VIEWS)" || { echo "view compare: $(TOP) is no ECO"; exit 1; }
+	@failed=0; for model in $(notdir $(filter %.lib,$(VIEW_FILES))); do \
+	  python3 checks/compare_liberty.py --tolerance 1.0 $(LEVEL_BUILD)/views/$$model $(VIEW_DIR)/$$model || failed=1; \
+	done; \
+	if cmp -s $(LEVEL_BUILD)/views/$(TOP).lef $(VIEW_DIR)/$(TOP).lef; then echo "view compare: LEF equal"; \
+	else echo "view compare: LEF differs"; failed=1; fi; \
+	test $$failed -eq 0
 
 # read-back of the views
 # the block's own timing of some ports on the routed database, functional at
@@ -145,7 +174,7 @@ sram-paths: $(BUILD)/$(PATH_STAGE)/sram_paths.txt
 COMPOSITION_STAGE ?= final
 
 $(BUILD)/$(COMPOSITION_STAGE)/composition.txt: $(BUILD)/$(COMPOSITION_STAGE)/$(COMPOSITION_STAGE).odb \
-  $(BUILD)/cts/chains.txt flow/composition.tcl $(SDC_FUNC) $(MACRO_LIBS)
+  $(CHAIN_ORDER) flow/composition.tcl $(SDC_FUNC) $(MACRO_LIBS)
 	COMPOSITION_STAGE=$(COMPOSITION_STAGE) COMPOSITION_REPORT=$@ $(LAYOUT_ENV) $(PNR) flow/composition.tcl \
 	  > $(@D)/composition.log 2>&1 || { tail -20 $(@D)/composition.log; exit 1; }
 	@cat $@
@@ -154,10 +183,10 @@ $(BUILD)/$(COMPOSITION_STAGE)/composition.txt: $(BUILD)/$(COMPOSITION_STAGE)/$(C
 composition: $(BUILD)/$(COMPOSITION_STAGE)/composition.txt
 
 # power of a sign-off run by those classes, from its output folder
-POWER_SIGNOFF ?= build/signoff/$(TOP)
+POWER_SIGNOFF ?= build/signoff/$(CONFIG)
 
 .PHONY: power-split
 power-split: $(BUILD)/final/composition.txt flow/power_split.py
-	python3 flow/power_split.py $(BUILD)/final/composition_classes.tsv $(POWER_SIGNOFF) signoff/$(TOP).limits.toml \
+	python3 flow/power_split.py $(BUILD)/final/composition_classes.tsv $(POWER_SIGNOFF) signoff/$(CONFIG).limits.toml \
 	  > $(BUILD)/final/power_split.txt
 	@cat $(BUILD)/final/power_split.txt
