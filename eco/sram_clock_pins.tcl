@@ -301,7 +301,7 @@ puts $report [format "%-44s %-6s %10s %8s %10s %10s %10s" macro state arrival_ps
 foreach inst $macros {
   dict set after $inst [macro_timing $inst]
   foreach state {before after} {
-    set line [format "%-44s %-6s %10.1f %8.1f %10.1f %10.1f %10.1f" [$inst getName] $state \
+    set line [format "%-44s %-6s %10.1f %8.1f %10.1f %10.1f %10.1f" [string map {\\ {}} [$inst getName]] $state \
       {*}[dict get [set $state] $inst]]
     puts $report $line
     puts "eco: $line"

@@ -85,8 +85,8 @@ floorplan-check: $(PLACED_DEF) $(BUILD)/scan/chains.txt $(BUILD)/grid/bumps.csv
 # ImageMagick
 PICTURE_LEFS = $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACROS:%=$(KIT)/lef/%.lef)
 SIGNOFF_DIR = $(or $(SIGNOFF_OUT),build/signoff/$(CONFIG))
-# the released level's pictures and bump table keep their names, the
-# derivative's take its suffix
+# the four-extractor level's pictures and bump table (its ECO's where one is built) keep
+# their names, the derivative's take its suffix
 DOC_SUFFIX = $(patsubst eumeces_prs%,%,$(TOP))
 IR_RESULTS = $(SIGNOFF_DIR)/report.json $(SIGNOFF_DIR)/ir/VDD.log $(SIGNOFF_DIR)/ir/VDD.voltage.csv \
   $(SIGNOFF_DIR)/ir/VSS.voltage.csv
@@ -99,11 +99,11 @@ $(IR_RESULTS):
 
 # the script fails unless the DEF is the one that this sign-off run read
 doc/ir_map$(DOC_SUFFIX).png: flow/ir_picture.py flow/pictures.py $(IR_RESULTS) $(BUILD)/final/final.def \
-  $(BUILD)/grid/bumps.csv signoff/$(CONFIG).toml
+  $(LEVEL_DIR)/grid/bumps.csv signoff/$(CONFIG).toml
 	python3 flow/ir_picture.py --ir-dir $(SIGNOFF_DIR)/ir --report $(SIGNOFF_DIR)/report.json \
-	  --def $(BUILD)/final/final.def --lef $(PICTURE_LEFS) --bumps $(BUILD)/grid/bumps.csv \
+	  --def $(BUILD)/final/final.def --lef $(PICTURE_LEFS) --bumps $(LEVEL_DIR)/grid/bumps.csv \
 	  --config signoff/$(CONFIG).toml -o $@
 
 # the bump table that the grid was built from, for the hand-off
-doc/bumps$(DOC_SUFFIX).csv: $(BUILD)/grid/bumps.csv
+doc/bumps$(DOC_SUFFIX).csv: $(LEVEL_DIR)/grid/bumps.csv
 	cp $< $@

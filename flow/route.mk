@@ -21,7 +21,8 @@ else
 ECO_INPUTS := $(ECO_SCRIPT) $(ROUTE_SETTINGS) $(LEVEL_BUILD)/final/final.odb $(LEVEL_BUILD)/final/final.spef
 $(eval $(call layout_stage,final,$(ECO_INPUTS),$(ECO_SCRIPT)))
 
-$(addprefix $(LEVEL_BUILD)/,final/final.odb final/final.spef final/final.def synth/netlist.v cts/chains.txt): FORCE
+$(addprefix $(LEVEL_BUILD)/,final/final.odb final/final.spef final/final.def synth/netlist.v cts/chains.txt \
+  grid/bumps.csv): FORCE
 	@$(MAKE) --no-print-directory TOP=$(TOP) $@
 endif
 
