@@ -2,18 +2,25 @@ Integration notes
 =================
 
 The chip places eight copies of the parser, an ingress and an egress parser in each of its
-four pipes, either as ``eumeces_prs`` (four extractors, release 1.2) or as
-``eumeces_prs_x6`` (six extractors, the section "Derivative with six extractors"). Each copy
-takes the header window from the header FIFO, which abuts its west edge, and sends its key
-to the match stage, one block to the east. Function, ports and registers are given in the
-specification and the interface specification.
+four pipes. The block at the size that the requirements plan, with six extractors and twelve
+SRAMs, is ``eumeces_prs_x6`` (release 1.3), and it is the main hand-off. The block with four
+extractors and ten SRAMs, ``eumeces_prs``, stays available (release 1.4, the layout of release
+1.2 with the ECO that the section "ECO 1" describes). Both have the same ports, registers,
+pins and budgets. Each copy takes the header window from the header FIFO, which abuts its
+west edge, and sends its key to the match stage, one block to the east. Function, ports and
+registers are given in the specification and the interface specification. Where a figure
+differs between the two, the sections below give the four-extractor level's and the section
+"Derivative with six extractors" the other's.
 
 Views
 -----
 
-``make views`` builds the hand-off set of the final layout into ``build/eumeces_prs/views``,
-and ``make views-check`` reads it back as the chip would. Nothing of it is committed, since
-each file is rebuilt from the repository.
+``make views`` builds the hand-off set of each final layout into ``build/LEVEL/views``, and
+``make views-check`` reads it back as the chip would. Every file carries the level's name
+(``eumeces_prs_x6`` or ``eumeces_prs``). The four-extractor level's release 1.4 set is built by
+its ECO into ``build/eumeces_prs_eco1/views``, under the name ``eumeces_prs``. Nothing of it is
+committed, since each file is rebuilt from the repository. The table names the files of
+``eumeces_prs``.
 
 .. list-table::
    :header-rows: 1
@@ -222,15 +229,15 @@ section.
      - at 1.25 times the peak
      - limit at 1.25 times
    * - power
-     - 72.0 mW (20.0 mW of it the SRAM estimate)
-     - 90.0 mW (25.0 mW)
+     - 72.1 mW (20.0 mW of it the SRAM estimate)
+     - 90.1 mW (25.0 mW)
      -
    * - worst drop, VDD
-     - 13.39 mV (1.91%)
-     - 16.7 mV
+     - 13.01 mV (1.86%)
+     - 16.3 mV
      - 21 mV
    * - worst drop, VSS
-     - 12.29 mV (1.76%)
+     - 12.33 mV (1.76%)
      - 15.4 mV
      - 21 mV
 
@@ -239,7 +246,7 @@ every extractor on, which reads every SRAM in every cycle. Sign-off takes it ove
 window of the bench's workload run, 3,988 cycles in which ``hdr_valid`` is high and every SRAM
 reads in every cycle (the specification's power section). The SRAMs have no characterized
 power and count 2 mW each at that rate, so 20.0 mW of the figure is an estimate. A chip with
-eight instances thus budgets 576 mW at the peak, 160 mW of it SRAM estimates. Outside the
+eight instances thus budgets 577 mW at the peak, 160 mW of it SRAM estimates. Outside the
 peak the block draws less, because the pipeline gate and the rank gates stop the pipeline's
 clock in every cycle with no header in flight.
 
@@ -249,12 +256,14 @@ writes the tables through the register port with ``hdr_valid`` high in 10.4% of 
 peak window release 1.0 draws 73.51 mW and release 1.1 73.47 mW, and both stay within the
 drop limit (run record "Power and drop at the peak window").
 
-The drops are sign-off's static drops on the routed grid (recorded run of the run record
-"Release 1.2"). Static drop is linear in current, so the figures at 1.25 times are the
-measured ones scaled by 1.25. The worst VDD point lies west of the dead sense bump, where
-three SRAM clock buffers stand together beside the tree sink that feeds them and switch
-their long wires in every cycle, and the worst VSS point at the SRAM of template 3, whose
-2 mW estimate dominates the drop there.
+The drops are sign-off's static drops on the routed grid of ECO 1 (recorded run of the run
+record "ECO 1"). Static drop is linear in current, so the figures at 1.25 times are the
+measured ones scaled by 1.25. The worst VDD point lies at a clock gate of the parser beside
+the keep-out, and the worst VSS point at the SRAM of template 3, whose 2 mW estimate
+dominates the drop there. In release 1.2, before the ECO, the block drew 72.0 mW with worst
+drops of 13.39 mV on VDD and 12.29 mV on VSS, and the worst VDD point lay west of the dead
+sense bump, where four SRAM clock feeds stand together and drove their long wires and the
+SRAMs' clock pins in every cycle.
 
 ``doc/ir_map.png`` is the peak-load map of both rails, drawn from sign-off's own voltage at
 every cell's supply pin of the routed design over the peak window, which its title names. It
@@ -263,7 +272,7 @@ marks every bump by net and use, the keep-out and the SRAMs.
 The requirement of 21 mV per rail at 1.25 times the peak workload's power covers the whole
 path from the bump to the cells, so the block and the chip share it. The block is held to
 2.4% of 0.7 V at the peak, which is the whole 21 mV at 1.25 times. The block's own drop at
-1.25 times is 16.7 mV on the worse rail, which leaves 4.3 mV for the package, the bumps and
+1.25 times is 16.3 mV on the worse rail, which leaves 4.7 mV for the package, the bumps and
 whatever the chip adds above the block's M9. If the chip team assigns a larger share to its
 own levels, the block's figure above shows how much of the limit it uses.
 
@@ -326,12 +335,20 @@ Layout around and over the block
 Derivative with six extractors
 ------------------------------
 
-``eumeces_prs_x6`` is the same block with six extractors and twelve SRAMs. Its ports,
-registers, clocks, resets, scan ports and port budgets are those of ``eumeces_prs``, and so is
-everything above unless this section says otherwise. Its views carry its own name and are
-built into ``build/eumeces_prs_x6/views`` by ``make TOP=eumeces_prs_x6 views``, so one chip
-library can hold both blocks. Figures here come from its recorded sign-off run (run record
-"Derivative sign-off") and the flow's reports of the same build.
+``eumeces_prs_x6`` is the same block with six extractors and twelve SRAMs, and release 1.3
+makes it the main hand-off. Its ports, registers, clocks, resets, scan ports and port budgets
+are those of ``eumeces_prs``, and so is everything above unless this section says otherwise.
+Its views carry its own name and are built into ``build/eumeces_prs_x6/views`` by ``make
+TOP=eumeces_prs_x6 views``, so one chip library can hold both blocks:
+``eumeces_prs_x6.gds``, ``eumeces_prs_x6.lef``, the timing models ``eumeces_prs_x6_SS.lib``,
+``_TT.lib`` and ``_FF.lib`` of the functional mode and ``eumeces_prs_x6_shift_SS.lib``,
+``_TT.lib`` and ``_FF.lib`` of the shift mode, the netlist with scan ``eumeces_prs_x6.v`` and
+its chain file ``eumeces_prs_x6_chains.txt``, the parasitics ``eumeces_prs_x6_SS.spef``,
+``_TT.spef`` and ``_FF.spef``, and the constraints ``eumeces_prs_x6_func_SS.sdc`` to
+``eumeces_prs_x6_shift_FF.sdc``. Its peak-load IR map is ``doc/ir_map_x6.png`` and its bump
+assignment ``doc/bumps_x6.csv``. Figures here come from its recorded sign-off run (run record
+"Derivative sign-off"), which the release run of 1.3 repeated to the last digit (run record
+"Release 1.3"), and from the flow's reports of the same build.
 
 The block is 153.414 x 128.250 um, with a core of 151.254 x 126.090 um inset by 1.08 um. The
 keep-out spans 44.02 to 64.02 um across and 66.73 to 86.73 um up. Pins keep the released
@@ -416,30 +433,49 @@ positions are those of the released level and the sense bump is again the VDD bu
 (60, 60) um. Its bump assignment is ``doc/bumps_x6.csv`` and its peak-load map
 ``doc/ir_map_x6.png``, drawn at its own peak window.
 
+The power is sign-off's at the peak window of each level's workload run, and the figures at
+1.25 times the peak are the measured ones scaled by 1.25, since static drop is linear in
+current. What a rail leaves the chip is 21 mV less the block's drop at 1.25 times.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - ``eumeces_prs``
-     - ``eumeces_prs_x6``
-   * - power at the peak
-     - 72.0 mW (20.0 mW SRAM estimate)
-     - 79.7 mW (24.0 mW SRAM estimate)
-   * - worst drop at the peak, VDD and VSS
-     - 13.39 mV, 12.29 mV
-     - 11.79 mV, 12.29 mV
-   * - worst drop at 1.25 times the peak
-     - 16.7 mV
-     - 15.4 mV
-   * - left for the package and the chip of the 21 mV
-     - 4.3 mV
-     - 5.6 mV
+     - ``eumeces_prs_x6``, at the peak
+     - at 1.25 times
+     - ``eumeces_prs``, at the peak
+     - at 1.25 times
+   * - power of one block
+     - 79.7 mW
+     - 99.6 mW
+     - 72.1 mW
+     - 90.1 mW
+   * - of it the SRAM estimate
+     - 24.0 mW
+     - 30.0 mW
+     - 20.0 mW
+     - 25.0 mW
+   * - worst drop, VDD
+     - 11.79 mV (1.68%)
+     - 14.7 mV, leaving 6.3 mV
+     - 13.01 mV (1.86%)
+     - 16.3 mV, leaving 4.7 mV
+   * - worst drop, VSS
+     - 12.29 mV (1.76%)
+     - 15.4 mV, leaving 5.6 mV
+     - 12.33 mV (1.76%)
+     - 15.4 mV, leaving 5.6 mV
+   * - eight copies
+     - 637 mW (192 mW SRAM estimate)
+     - 797 mW (240 mW)
+     - 577 mW (160 mW)
+     - 721 mW (200 mW)
 
-The derivative leaves the chip more of the 21 mV than the released level, although it draws
-more. The plan had scaled the released level's drop by power and expected 18.4 mV at 1.25
+The derivative leaves the chip more of the 21 mV than the four-extractor level, although it
+draws more. The plan had scaled release 1.2's drop by power and expected 18.4 mV at 1.25
 times, which would have left 2.6 mV. The measured worst VDD point lies at the north-east
-layout table instead of at the SRAM clock buffers west of the sense bump, where the released
-level has it, and the worst VSS point at template 3's SRAM, as on the released level.
+layout table instead of at the SRAM clock feeds west of the sense bump, where release 1.2 had
+it, and the worst VSS point at template 3's SRAM, as on the four-extractor level.
 
 Sign-off reports an SRAM power (``macro_power_mw``) of 20.4 mW for release 1.2 and 24.5 mW for
 the derivative, and release 1.2's IR map gave the first in its title. The SRAM estimate is
@@ -448,7 +484,28 @@ README, these notes and the maps now state. The rest, 0.38 and 0.49 mW, is the s
 the nets at the SRAMs' input pins, which the logic that drives them draws and which sign-off
 books to the macros (``make power-split``). The totals count it once either way.
 
-A chip with eight derivatives budgets 637 mW at the peak, 192 mW of it SRAM estimates.
+ECO 1 on the four-extractor level
+---------------------------------
+
+Release 1.4 of ``eumeces_prs`` is release 1.2's layout with ECO 1, which adds a BUFx16f
+beside each of the ten SRAMs' clock pins, just outside the macro's halo, and routes only the
+20 nets between each feed's buffer, the new buffer and the pin again. No cell of release 1.2
+moved, changed size or left, and the netlist, clock tree, ports, pins, pin order and outline
+are unchanged apart from the ten buffers and the SRAMs' clock nets (sign-off's frozen check).
+The SRAM clock pins' slew fell from 126.3 to 18.8 ps at TT, and each SRAM's clock arrives
+within 3 ps of its release 1.2 arrival at SS.
+
+The chip's view of the block does not change. Every port arc of the six timing models
+(setup and hold of each input and clock to output of each output, functional and shift, at
+SS, TT and FF) lies within 0.28 ps of release 1.2's, and the LEF is the same file byte for
+byte (``make TOP=eumeces_prs_eco1 view-compare``). Pins, port budgets, the clock insertion
+delays and port registers' distances in the tables above, the scan chains and the chain file
+are those of release 1.2. Two figures of the clock pins themselves move, as the ECO moves the
+SRAM clocks: the insertion delay to the earliest sink, which is an SRAM, by up to 8.5 ps
+(``min_clock_tree_path`` at SS, falling edge), and the minimum period of ``clk_core`` by 3.6 ps
+shorter at FF. The insertion delay to the latest sink, by which a chip balances its tree,
+moves by at most 0.01 ps. The views are built by ``make TOP=eumeces_prs_eco1 views`` into
+``build/eumeces_prs_eco1/views`` under the names of the table above.
 
 Estimates and what was not checked
 ----------------------------------

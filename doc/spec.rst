@@ -8,9 +8,13 @@ The pipe never stalls: one header per cycle is 1.2 Gpps at 833 ps, against the 1
 800 Gb/s carried in 64-byte frames with 20 bytes of preamble and gap. Every key leaves
 exactly 12 cycles after its header, within the bound of 13.
 
-The block is one flat partition, ``eumeces_prs``, in the ASAP7 kit. Ports, registers and the
-outcome of every access are given in the interface specification. This document gives the
-function, the pipeline, the floorplan, the clocking, the power grid and scan.
+The block is one flat partition in the ASAP7 kit, hardened at two sizes from the same RTL:
+``eumeces_prs_x6`` with six extractors and twelve SRAMs, the size that the requirements plan
+and the main hand-off, and ``eumeces_prs`` with four extractors and ten SRAMs, the first
+hand-off. Ports, registers and the outcome of every access are given in the interface
+specification. This document gives the function, the pipeline, the floorplan, the clocking,
+the power grid and scan of ``eumeces_prs``, and the section "Derivative with six extractors"
+what differs at six.
 
 Parsing
 -------
@@ -548,7 +552,12 @@ load. The regions of the rank gates hang on a
 tree below the pipeline gate, and those of the other gates on the free tree. Each SRAM's
 clock pin is fed after the tree is built, through a buffer of its own, from the free-running
 net whose arrival brings it 90 ps ahead of the flops' mean arrival at SS. The lead covers
-the SRAM inputs' 50 ps hold check and gives the read paths time.
+the SRAM inputs' 50 ps hold check and gives the read paths time. That buffer stands beside
+its tree sink and drives the wire to the macro, so release 1.2 left the SRAM clock pins with
+126 ps of slew at TT. ECO 1 (release 1.4) adds a BUFx16f beside each SRAM's clock pin, just
+outside the macro's halo, which the feed's buffer drives. The strongest buffer keeps every
+SRAM's clock within 3 ps of its arrival in release 1.2 at SS, so the lead stands without a
+change to the feeds, and the pins see under 20 ps of slew at TT.
 
 Power grid
 ----------

@@ -433,6 +433,61 @@ runs are listed below the table.
      - 8,695
      - 43,435
 
+   * - :doc:`release-1.3` (first release run)
+     - b0fcb54
+     - sign-off of both levels with the release bars; the released level's record check failed
+     - +63.5 and +72.8 (SS)
+     - 0
+     - +5.9 and +6.8 (FF)
+     - 0
+     - 0 beyond stock rules
+     - 8,158 and 8,695
+     - 40,218 and 43,435
+
+   * - :doc:`release-1.3` (release run)
+     - 2b311d8
+     - sign-off PASS of both levels with the release bars
+     - +63.5 and +72.8 (SS)
+     - 0
+     - +5.9 and +6.8 (FF)
+     - 0
+     - 0 beyond stock rules
+     - 8,158 and 8,695
+     - 40,218 and 43,435
+
+   * - :doc:`eco1` (runs 1 to 4, pin buffers placed by the placer)
+     - release 1.2's database, trial scripts
+     - ECO routed, flow's timing
+     - +25 to +40 (flow)
+     - 0
+     - -2.0 to +11.0 (flow)
+     - 0
+     - 0 router violations
+     - 
+     - 40,228
+
+   * - :doc:`eco1` (runs 5 to 7, pin buffers on the nearest free sites)
+     - release 1.2's database, trial scripts
+     - ECO routed, flow's timing
+     - +52.0 to +57.0 (flow)
+     - 0
+     - +11.0 (flow)
+     - 0
+     - 0 router violations
+     - 8,161
+     - 40,228
+
+   * - :doc:`eco1`
+     - 36d25a8
+     - sign-off PASS of ECO 1, both modes, every corner, frozen check
+     - +60.4 (SS)
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0 beyond stock rules
+     - 8,161
+     - 40,228
+
 .. toctree::
    :hidden:
 
@@ -458,3 +513,5 @@ runs are listed below the table.
    x6-floorplan
    x6-setup
    x6-signoff
+   release-1.3
+   eco1

@@ -19,6 +19,26 @@ eumeces_prs,synth_cells,30134
 eumeces_prs,throughput_gpps,1.20048
 eumeces_prs,timed_endpoints,58964
 eumeces_prs,wire_length_um,409800
+eumeces_prs_eco1,bench_extractors,4
+eumeces_prs_eco1,bench_headers_per_cycle,1
+eumeces_prs_eco1,bench_latency_cycles,12
+eumeces_prs_eco1,bench_peak_end_ns,31940.6
+eumeces_prs_eco1,bench_peak_start_ns,28619
+eumeces_prs_eco1,cell_area_um2,8160.98
+eumeces_prs_eco1,core_area_um2,18437.1
+eumeces_prs_eco1,die_area_um2,19030.8
+eumeces_prs_eco1,die_aspect,1.197
+eumeces_prs_eco1,excepted_endpoints,324
+eumeces_prs_eco1,exceptions,26
+eumeces_prs_eco1,hold_slack_ns,0.006882
+eumeces_prs_eco1,max_delays_ns,0.833
+eumeces_prs_eco1,period_ns,0.833
+eumeces_prs_eco1,power_mw,72.1047
+eumeces_prs_eco1,setup_slack_ns,0.060379
+eumeces_prs_eco1,synth_cells,30134
+eumeces_prs_eco1,throughput_gpps,1.20048
+eumeces_prs_eco1,timed_endpoints,58964
+eumeces_prs_eco1,wire_length_um,409823
 eumeces_prs_x6,bench_extractors,6
 eumeces_prs_x6,bench_headers_per_cycle,1
 eumeces_prs_x6,bench_latency_cycles,12

@@ -3,75 +3,80 @@
 Eumeces-PRS is the L2 to L4 header parser of one 800 Gb/s switch pipe, a flat block in the
 ASAP7 kit clocked at 1.2 GHz. Every cycle it can take a 128-byte header window, find Ethernet,
 up to two VLAN tags, up to three MPLS labels, IPv4 or IPv6 and TCP or UDP, select one of 64
-profiles by 16 ternary rules, extract user-defined 16-bit fields and pack a 384-bit lookup key,
-which leaves exactly 12 cycles later. One SRAM for each extractor holds its templates and six
-hold the key layouts, and a four-phase register port on a 200 MHz clock writes and reads them.
-The design is described in the [specification](doc/spec.rst), its ports and registers in the
+profiles by 16 ternary rules, extract six user-defined 16-bit fields and pack a 384-bit lookup
+key, which leaves exactly 12 cycles later. One SRAM for each extractor holds its templates
+and six hold the key layouts, twelve in all, and a four-phase register port on a 200 MHz
+clock writes and reads them. At this size, `eumeces_prs_x6`, the block has 43,435 placed
+instances on a die of 153.4 x 128.3 um. The design is described in the
+[specification](doc/spec.rst), its ports and registers in the
 [interface specification](doc/interface.rst), the review of the plan in the
 [design review](doc/design_review.rst), and the chip team's part in the
 [integration notes](doc/integration.rst).
 
-The same RTL is hardened at two levels, which differ only in the extractor count that each
-level's package sets:
+![final layout of eumeces_prs_x6](doc/layout_x6.png)
+
+The picture is the signed-off layout of `eumeces_prs_x6` (release 1.3, design b103f47), its
+standard cells coloured by unit, with the SRAMs along the north and south edges, the keep-out
+and the pin edges. It is drawn by `make TOP=eumeces_prs_x6 doc/layout_x6.png`
+(flow/unit_picture.py).
+
+The same RTL is also hardened with four extractors and ten SRAMs, the block's first
+hand-off, which the chip team already holds. Each level's package sets its extractor count:
 
 | level | extractors | SRAMs | die (um) | placed instances | state |
 |---|---|---|---|---|---|
-| `eumeces_prs` | 4 | 10 | 150.93 x 126.09 | 40,218 | release 1.2, signed off |
-| `eumeces_prs_x6` | 6 | 12 | 153.414 x 128.250 | 43,435 | signed off at design commit b103f47, not yet released |
+| `eumeces_prs_x6` | 6 | 12 | 153.414 x 128.250 | 43,435 | release 1.3, commit 2b311d8 (design b103f47), signed off |
+| `eumeces_prs` | 4 | 10 | 150.93 x 126.09 | 40,218 | release 1.2, commit ac06501 (design 4298034), signed off |
+| `eumeces_prs_eco1` | 4 | 10 | 150.93 x 126.09 | 40,228 | ECO 1 on release 1.2's routed design (commit 36d25a8), signed off; release 1.4 follows its release run |
 
-![final layout](doc/layout.png)
+**Release 1.3, signed off.** From a clean checkout of commit 2b311d8, `make` and `make signoff
+SIGNOFF_FLAGS=--release` gave SIGNOFF PASS on both levels in both modes at every corner, with
+the power and drop at each level's peak window and every figure equal to the level's recorded
+run, and the project's own checks and the views' read-back check passed on both final designs
+(run record "Release 1.3"). The released level's synthesized netlist, final DEF and final
+netlist from that build are byte for byte those of release 1.2. Its release notes are
+[doc/release-1.3.rst](doc/release-1.3.rst).
 
-The picture is the signed-off layout of release 1.2 (commit 4298034), its standard cells
-coloured by unit, with the SRAMs along the north and south edges, the keep-out and the pin
-edges. The derivative's is [doc/layout_x6.png](doc/layout_x6.png). They are drawn by
-`make doc/layout.png` and `make TOP=eumeces_prs_x6 doc/layout_x6.png` (flow/unit_picture.py).
-
-**Signed off, release 1.2.** Release 1.2 is commit ac06501, whose design is that of commit
-4298034. From a clean checkout of ac06501, `make` and `make signoff SIGNOFF_FLAGS=--release`
-gave SIGNOFF PASS in both modes at every corner, with the power and the IR drop taken at the
-peak window of the workload and every figure equal to the recorded run of commit 4298034
-that the table below gives, and the project's own checks and the views check passed on the
-same design (run record "Release 1.2" in [runs/](runs/index.rst)). Built from commit
-b103f47, which changed the flow for the derivative, its synthesized netlist, final DEF and
-final netlist are byte for byte those of a build of ac06501. Releases 1.0 (34ca2eb) and 1.1 (af3a071, design 37ec125) stay buildable from their
-commits.
-
-**Signed off, derivative.** `eumeces_prs_x6`, built by `make TOP=eumeces_prs_x6` from commit
-a90f610 (design as of b103f47), gave SIGNOFF PASS in both modes at every corner with its
-locked limits and the power at its own peak window, in the recorded run whose figures are
-its rows of `runs/signoff.csv`, and its own checks passed (run record "Derivative sign-off").
-Its RTL freeze and outline were declared at commit 6371e02. Its release run follows once its
-outline is in its locked limits.
+**ECO 1, signed off.** `eumeces_prs_eco1` is a script on release 1.2's routed database that
+puts a buffer at each SRAM's clock pin (run record "ECO 1"). Built by `make
+TOP=eumeces_prs_eco1` from commit 36d25a8, it gave SIGNOFF PASS in both modes at every corner
+with its frozen check, and its own checks passed. Its release as 1.4 of the four-extractor
+level follows once a release run from a clean checkout has passed.
 
 ## Targets and results
 
-Figures come from the recorded sign-off runs, of commit 4298034 for `eumeces_prs` (run record
-"Release 1.2") and of commit a90f610, design b103f47, for `eumeces_prs_x6` (run record
-"Derivative sign-off", both in [runs/](runs/index.rst)), and the rest from the flow's reports
-of the same builds, unless the row says otherwise.
+The figures of `eumeces_prs_x6` come from the release run of commit 2b311d8 (run record
+"Release 1.3"), equal to its recorded run of commit a90f610, design b103f47. Those of
+`eumeces_prs` come from the recorded run of ECO 1 on commit 36d25a8 (run record "ECO 1"),
+whose frozen start is release 1.2's routed design. Figures marked "flow's clock report" come
+from `make clock-report` of the same builds.
 
-| target | required | `eumeces_prs` (release 1.2) | `eumeces_prs_x6` |
+| target | required | `eumeces_prs_x6`, release 1.3 | `eumeces_prs` with ECO 1 |
 |---|---|---|---|
-| core clock | 833 ps, setup at SS 0.63 V 100 C with 25 ps uncertainty and 5% OCV | +63.5 ps setup slack at SS (functional mode), +375.4 ps in scan shift | +72.8 ps, +353.5 ps in scan shift |
-| hold | at FF with 8 ps uncertainty | +5.9 ps at FF in both modes | +6.8 ps |
+| core clock | 833 ps, setup at SS 0.63 V 100 C with 25 ps uncertainty and 5% OCV | +72.8 ps setup slack at SS (functional mode), +353.5 ps in scan shift | +60.4 ps, +375.2 ps in scan shift |
+| hold | at FF with 8 ps uncertainty | +6.8 ps at FF in both modes | +6.9 ps |
 | register clock | 5 ns, asynchronous to the core clock | met in the same run, crossings bounded to 833 ps | met, the same bound |
 | throughput | at least 1.19 Gpps | 1.2005 Gpps (1.0 header a cycle in the workload run) | 1.2005 Gpps |
 | latency | constant, at most 13 cycles | 12 cycles for every key | 12 cycles |
-| extractors | four to eight accepted, six planned | 4 (configuration word read in the workload run) | 6 |
+| extractors | four to eight accepted, six planned | 6 (configuration word read in the workload run) | 4 |
 | port budgets | `hdr_*` 330 ps in, `key_*` 375 ps out, `reg_*` 2.5 ns | the constraints pass the sign-off `sdc` check, port registers within 28.3 ps of the mean arrival (41.7 ps allowed) | passed, within 28.3 ps |
-| outline | 1.2:1, 46% utilization, fixed at RTL freeze | die 150.93 x 126.09 um (19,030.8 um2, 1.197:1), core 148.77 x 123.93 um, 49.2% after tree and repair | die 153.414 x 128.250 um (19,675.3 um2, 1.196:1), core 151.254 x 126.090 um, 50.8% after tree and repair |
+| outline | 1.2:1, 46% utilization, fixed at RTL freeze | die 153.414 x 128.250 um (19,675.3 um2, 1.196:1), core 151.254 x 126.090 um, 50.8% after tree and repair | die 150.93 x 126.09 um (19,030.8 um2, 1.197:1), core 148.77 x 123.93 um, 49.2% after tree and repair |
 | keep-out | 20 x 20 um at 35% across, 60% up; no cells, no shapes below M5 | 0 cells and 0 shapes below M5 inside (floorplan check) | the same |
 | routing layers | signals on M1 to M7, M8 and M9 power only | signal wire on M2 to M7 only | the same |
-| SLVT share | at most 25% of cells | 0.4% | 0.85% |
-| clock slew | sign-off's limit of 60 ps at TT, with 10% in hand | 48.4 ps at the worst flop clock pin; the SRAM clock pins reach 126.3 ps (flow's clock report) | 45.6 ps at the worst flop clock pin, 42.5 ps at the worst SRAM clock pin (flow's clock report) |
-| peak power | back-to-back minimum frames, every SRAM read in every cycle | 72.0 mW over the workload's peak window of 3,988 cycles, 20.0 mW of it the SRAM estimate | 79.7 mW over its peak window of 3,988 cycles, 24.0 mW of it the SRAM estimate |
-| static IR drop | 21 mV at 1.25 times peak power, 2.4% at the peak power | VDD 13.39 mV (1.91%), VSS 12.29 mV (1.76%) at 72.0 mW, so 16.7 and 15.4 mV at 1.25 times | VDD 11.79 mV (1.68%), VSS 12.29 mV (1.76%) at 79.7 mW, so 14.7 and 15.4 mV at 1.25 times |
-| scan | full scan, chains of at most 400 flops | 41 chains, longest 347 (40 on `clk_core`, 1 on `clk_reg`) | 41 chains, longest 357 |
-| size | about 50,000 placed instances, at most 100,000 | 40,218 placed instances | 43,435 placed instances |
+| SLVT share | at most 25% of cells | 0.85% | 0.4% |
+| clock slew | sign-off's limit of 60 ps at TT, with 10% in hand | 45.6 ps at the worst flop clock pin, 42.5 ps at the worst SRAM clock pin (flow's clock report) | 48.4 ps at the worst flop clock pin, 18.8 ps at the worst SRAM clock pin (flow's clock report; release 1.2: 126.3 ps) |
+| peak power | back-to-back minimum frames, every SRAM read in every cycle | 79.7 mW over the workload's peak window of 3,988 cycles, 24.0 mW of it the SRAM estimate | 72.1 mW over its peak window of 3,988 cycles, 20.0 mW of it the SRAM estimate |
+| static IR drop | 21 mV at 1.25 times peak power, 2.4% at the peak power | VDD 11.79 mV (1.68%), VSS 12.29 mV (1.76%) at 79.7 mW, so 14.7 and 15.4 mV at 1.25 times | VDD 13.01 mV (1.86%), VSS 12.33 mV (1.76%) at 72.1 mW, so 16.3 and 15.4 mV at 1.25 times |
+| scan | full scan, chains of at most 400 flops | 41 chains, longest 357 (40 on `clk_core`, 1 on `clk_reg`) | 41 chains, longest 347 |
+| size | about 50,000 placed instances, at most 100,000 | 43,435 placed instances | 40,228 placed instances |
 | DRC and LVS | no class of error beyond a stock block's | 0 markers beyond the stock rules, LVS clean | the same |
-| release 1.2: placed instances | within 2% of 1.1's 40,709 | 40,218 | |
-| release 1.2: setup and hold | at least +42 ps at SS, hold met with the repair target of 10 ps | +63.5 ps, +5.9 ps | +72.8 ps, +6.8 ps (the same bars) |
-| release 1.1: power, judged at the peak window | below 1.0's 73.51 mW, and outside the 20.0 mW SRAM estimate at least 10% below 53.51 mW | **missed**: 1.2 draws 71.99 mW, 51.99 mW outside the estimate (1.1: 73.47 and 53.47 mW) | |
+| release 1.3: outline in the limits | die area 19,674 to 19,676 um2, aspect 1.19 to 1.21 | 19,675.3 um2, 1.196 | |
+| ECO 1: SRAM clock pins | at most 54 ps at TT, flop clock pins at most 54 ps | | 18.8 ps (flow's clock report), 48.4 ps |
+| ECO 1: setup and hold | at least +42 ps at SS, hold met with the repair target of 10 ps, drop within 2.4% on each rail | | +60.4 ps, +6.9 ps, 1.86% and 1.76% |
+| ECO 1: the chip's view | port arcs of every timing model within 1 ps of release 1.2's, the same LEF | | within 0.28 ps (`make TOP=eumeces_prs_eco1 view-compare`), LEF equal |
+| ECO 1: frozen | ports, pins, pin order, outline, placement, logic kept | | 10 cells added, none removed, resized or moved, 24 nets rerouted |
+| release 1.2: placed instances | within 2% of 1.1's 40,709 | | 40,218 in release 1.2 |
+| release 1.1: power, judged at the peak window | below 1.0's 73.51 mW, and outside the 20.0 mW SRAM estimate at least 10% below 53.51 mW | | **missed**: 72.10 mW, 52.10 mW outside the estimate (release 1.2: 71.99 and 51.99 mW; 1.1: 73.47 and 53.47 mW) |
 
 Paths through the SRAMs rest on their typical-only view, derated by the kit's own corner
 ratios (1.60 late, 0.66 early), and the power on the required estimate of 2 mW a macro, so
@@ -79,81 +84,91 @@ those figures are estimates.
 
 ## Hand-off
 
-`make` builds both levels from the committed files, and `make TOP=eumeces_prs` or
-`make TOP=eumeces_prs_x6` one of them: synthesis, the layout to GDS, the hand-off views in
-`build/LEVEL/views` (GDS, LEF, Liberty of the functional and the shift mode at SS, TT and FF,
-the netlist with scan, SPEF at each corner, the SDC of each mode at each corner, the scan chain
-order with each flop's inversion), their read-back check and the clock report. Every view
-carries its level's name. `make signoff` runs the sign-off command on each level's build and
-then the project's own checks of its final design. The peak-load IR maps are
-[doc/ir_map.png](doc/ir_map.png) and [doc/ir_map_x6.png](doc/ir_map_x6.png), and the bump
-assignments used are [doc/bumps.csv](doc/bumps.csv) and [doc/bumps_x6.csv](doc/bumps_x6.csv);
+`make` builds both levels and then ECO 1 from the committed files, and `make TOP=eumeces_prs_x6`,
+`make TOP=eumeces_prs` or `make TOP=eumeces_prs_eco1` one of them: synthesis, the layout to
+GDS, the hand-off views in `build/LEVEL/views` (GDS, LEF, Liberty of the functional and the
+shift mode at SS, TT and FF, the netlist with scan, SPEF at each corner, the SDC of each mode
+at each corner, the scan chain order with each flop's inversion), their read-back check and
+the clock report. ECO 1 reads the four-extractor level's routed database and writes its own
+into `build/eumeces_prs_eco1`, and its views keep the name `eumeces_prs`. Every view carries
+its level's name. `make signoff` runs the sign-off command on each level's build and on the
+ECO's, and then the project's own checks of each final design, for the ECO also the
+comparison of its views with the level's (`make TOP=eumeces_prs_eco1 view-compare`).
+
+The peak-load IR maps are [doc/ir_map_x6.png](doc/ir_map_x6.png) and
+[doc/ir_map.png](doc/ir_map.png) (the four-extractor level with ECO 1), and the bump
+assignments used are [doc/bumps_x6.csv](doc/bumps_x6.csv) and [doc/bumps.csv](doc/bumps.csv);
 each map is drawn at its level's peak window, which its title names. `make power-split` gives
 the sign-off power by cell class. The release notes give what
-[release 1.2](doc/release-1.2.rst) and [release 1.1](doc/release-1.1.rst) change and what
-[release 1.0](doc/release-1.0.rst) held.
+[release 1.3](doc/release-1.3.rst), [release 1.2](doc/release-1.2.rst) and
+[release 1.1](doc/release-1.1.rst) change and what [release 1.0](doc/release-1.0.rst) held,
+and how each is built from its commit.
 
 ## What is closed and what is open
 
-The released level's RTL freeze is declared at commit b63e8aa and the derivative's at commit
-6371e02, each with its outline: the floorplan takes each level's core from its settings, and
-the specification derives it from the level's measured area at the freeze.
+The four-extractor level's RTL freeze is declared at commit b63e8aa and the derivative's at
+commit 6371e02, each with its outline: the floorplan takes each level's core from its
+settings, and the specification derives it from the level's measured area at the freeze.
+Both outlines stand in the locked limits.
 
 Closed:
 
 - Specification, interface and design review (with the reviews of the 1.1 changes and of the
   derivative), with a test or run for every finding.
 - Full RTL, whose registers hold the complement wherever an inverter only restored polarity,
-  with the extractor count set once in each level's package; the released level's RTL proved
-  equal to that of releases 1.1 and 1.0 (`make rtl-equivalence`, run again on the present
-  head against 37ec125). The reference model and its hand-worked cases, and the ten-run
-  testbench with 100% of lines and branches on both levels, whose workload run gives the peak
-  window and prints the extractor count from the configuration word. A second bench around it
-  checks every clock gate, clone and SRAM enable in every cycle, and that the peak window
-  takes a header and reads every SRAM in each of its cycles.
+  with the extractor count set once in each level's package; the four-extractor level's RTL
+  proved equal to that of releases 1.1 and 1.0 (`make rtl-equivalence`). The reference model
+  and its hand-worked cases, and the ten-run testbench with 100% of lines and branches on both
+  levels, whose workload run gives the peak window and prints the extractor count from the
+  configuration word. A second bench around it checks every clock gate, clone and SRAM enable
+  in every cycle, and that the peak window takes a header and reads every SRAM in each of its
+  cycles.
 - Constraints for both modes, with the SRAMs derated by the kit's corner ratios, synthesis,
   floorplan, grid from the bump array, placement, scan, clock gates cloned by region below a
   pipeline gate and sized by their clock slew, clock trees with the chains ordered by clock
   region, routing, GDS, hand-off views and their read-back check, for both levels from `make`,
   with what differs between them in one settings file a level (`flow/levels/`).
-- The derivative `eumeces_prs_x6`, signed off with its own checks, composition and peak-load
-  IR map (run records "Derivative trial synthesis", "Derivative floorplan and placement",
-  "Derivative setup slack and hold padding" and "Derivative sign-off").
+- Release 1.3: `eumeces_prs_x6` signed off from a clean checkout with the release bars, its
+  own checks, composition, hand-off views and peak-load IR map (run records "Derivative
+  sign-off" and "Release 1.3").
+- ECO 1 on the four-extractor level: a buffer at each SRAM clock pin, 18.8 ps at TT against
+  126.3 ps, signed off with its frozen check, its own checks and its views within 0.28 ps of
+  release 1.2's port arcs with the same LEF (run record "ECO 1").
 - CI for both levels side by side: bench, coverage and mutants, the enable check, the reset
   check, the flow through placement repair with its placed checks, equivalence of the placed
   netlist, early sign-off, and the floorplan and scan checks.
 
 Open:
 
+- Release 1.4 of the four-extractor level (ECO 1) waits for its release run from a clean
+  checkout.
 - The power target of release 1.1, judged again at the peak window, is missed: less than
-  release 1.0 outside the SRAM estimate by 10% asks for 48.16 mW, and release 1.2 draws
-  51.99 mW (1.1: 53.47 mW). At the peak the flops' clock pins take nearly half of the block's
-  power whatever the layout does. Three layout changes aimed at the classes that serve no
-  function there are recorded in the run record "Power at the peak and clock slew": hold
-  repair again on global routes (more buffers, dropped), regions of 256 flops (1.5 mW less,
-  kept) and regions of 512 (SRAM reads left 19 ps, dropped).
-- The released level's drop at 1.25 times the peak is 16.7 mV of the 21 mV limit on the worse
-  rail, which leaves 4.3 mV for the package and the chip's levels above M9, and the
-  derivative's 15.4 mV leaves 5.6 mV (integration notes).
-- The released level's SRAM clock pins reach 126.3 ps at TT in the flow's clock report, since
-  each SRAM's clock buffer stands beside its tree sink and drives the wire to the macro.
-  Sign-off's clock slew check counts the flops' clock pins only, and release 1.2 stays as it
-  was built. The derivative puts a buffer at each SRAM's clock pin and reaches 42.5 ps.
-- The released level's port paths keep 1,573 hold buffers, 1,520 of them behind the header
-  inputs, because the rank-0 registers are clocked after the mean arrival; three ways to
-  clock them earlier are recorded in "Port registers ahead of the mean". The derivative keeps
-  1,266.
+  release 1.0 outside the SRAM estimate by 10% asks for 48.16 mW, and the four-extractor level
+  draws 51.99 mW in release 1.2 and 52.10 mW with ECO 1 (1.1: 53.47 mW). At the peak the
+  flops' clock pins take nearly half of the block's power whatever the layout does. Three
+  layout changes aimed at the classes that serve no function there are recorded in the run
+  record "Power at the peak and clock slew".
+- The drop at 1.25 times the peak is 15.4 mV of the 21 mV limit on the derivative's worse rail,
+  which leaves 5.6 mV for the package and the chip's levels above M9, and 16.3 mV on the
+  four-extractor level with ECO 1, which leaves 4.7 mV (integration notes).
+- The port paths keep hold buffers, 1,266 on the derivative and 1,573 on the four-extractor
+  level, 1,520 of them behind the header inputs, because the rank-0 registers are clocked
+  after the mean arrival; three ways to clock them earlier are recorded in "Port registers
+  ahead of the mean".
 - Clock skew is 61.6 ps at SS on both levels (51.7 ps in release 1.1, 35.0 ps in 1.0), on the
-  released level between rank-8 registers of an extractor below the pipeline gate (337.5 ps)
-  and rule registers on the free clock (399.1 ps). The regions of 256 flops widened it: the
-  flow's clock report gives 50.2 ps with regions of 128 and 62.0 ps with 256 on the same
-  design otherwise. The port registers lie within 28.3 ps of the mean against 41.7 ps allowed
-  (run records "Clock skew" and "Release 1.2").
-- Sign-off's mutant check lists five survivors on the released level (29 of 30 and 16 of 20
-  caught) and four on the derivative (29 of 30 and 17 of 20), above its bars. The enable check
-  catches every one on mutated copies of the RTL, and sign-off refuses a bench that reaches
-  inside the design, so that check runs as the project's own (run records "Clock-gate and
-  SRAM enable checks", "Release 1.1" and "Derivative sign-off").
+  four-extractor level between rank-8 registers of an extractor below the pipeline gate
+  (337.5 ps) and rule registers on the free clock (399.1 ps). The regions of 256 flops
+  widened it: the flow's clock report gives 50.2 ps with regions of 128 and 62.0 ps with 256
+  on the same design otherwise. The port registers lie within 28.3 ps of the mean against
+  41.7 ps allowed (run records "Clock skew" and "Release 1.2").
+- Sign-off's mutant check lists four survivors on the derivative (29 of 30 and 17 of 20
+  caught) and five on the four-extractor level (29 of 30 and 16 of 20), above its bars. The
+  enable check catches every one on mutated copies of the RTL, and sign-off refuses a bench
+  that reaches inside the design, so that check runs as the project's own (run records
+  "Clock-gate and SRAM enable checks", "Release 1.1" and "Derivative sign-off").
+- ECO 1 moves the timing models' clock figures that it changes by design, which the
+  comparison prints and does not judge: the insertion delay to the earliest sink, an SRAM,
+  by up to 8.5 ps, and the minimum period of `clk_core` by 3.6 ps at FF.
 - Paths and power through the SRAMs are estimates, as above.
 - The plan asked for M8 and M9 straps covering 45% of each layer for each net. The kit's
   width and spacing rules allow about a third, so each net has 30%. The drop meets its limit
