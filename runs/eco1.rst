@@ -347,3 +347,38 @@ Not checked
   limits.
 - The SRAMs have a typical view only, so their arrival and the read and write paths above are
   estimates, as in release 1.2.
+
+Release run
+-----------
+
+Release 1.4 is commit 4d6b075, which adds the records above to the ECO of 36d25a8 and changes
+the ECO's report names and the inputs of its pictures (c0696ce). It was cloned into an empty
+folder with the locked limits beside it. ``make TOP=eumeces_prs`` and ``make
+TOP=eumeces_prs_x6`` built both levels side by side in 9 minutes, ``make TOP=eumeces_prs_eco1``
+the ECO and its views in 6 minutes, and ``make`` then found nothing to rebuild and passed the
+views checks of all three. Each of the three was signed off by ``make TOP=NAME signoff
+SIGNOFF_JOBS=5 SIGNOFF_FLAGS=--release`` side by side, which is what ``make signoff`` runs in
+turn, the ECO after both levels. All three gave SIGNOFF PASS with every recorded figure
+equal, in 52 to 59 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 437 s
+   PASS  slack        36 of 36 items passed, 1569 s
+   PASS  power        4 of 4 items passed, 1797 s
+   PASS  ir           2 of 2 items passed, 2196 s
+   PASS  clocks       16 of 16 items passed, 3435 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS eumeces_prs_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   figures: cells_added=10 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=24
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS eumeces_prs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS eumeces_prs_x6: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The level's synthesized netlist, final DEF and final netlist were byte for byte those of
+release 1.2's build, and the ECO's final DEF and netlist those of the recorded run. The own
+checks of all three final designs gave the lines of the recorded runs, and the ECO's view
+comparison the same differences (0.28 ps at most, LEF equal). ``make ci`` passed from a clean
+clone of 4d6b075 in 15 minutes.

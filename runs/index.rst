@@ -488,6 +488,17 @@ runs are listed below the table.
      - 8,161
      - 40,228
 
+   * - :doc:`eco1` (release run of 1.4)
+     - 4d6b075
+     - sign-off PASS of both levels and ECO 1 with the release bars
+     - +60.4 (SS, ECO 1)
+     - 0
+     - +6.9 (FF, ECO 1)
+     - 0
+     - 0 beyond stock rules
+     - 8,161
+     - 40,228
+
 .. toctree::
    :hidden:
 

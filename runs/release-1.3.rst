@@ -10,7 +10,7 @@ First release run
 -----------------
 
 Commit b0fcb54 was cloned into an empty folder with the locked limits beside it, and each
-level was built by ``make TOP=LEVEL`` (both side by side, 4 threads each, 12 minutes) and
+level was built by ``make TOP=LEVEL`` (both side by side, 4 threads each, 11 minutes) and
 signed off by ``make TOP=LEVEL signoff SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release``, which is what
 ``make signoff`` runs for each level in turn. The derivative passed with every figure equal to
 its recorded run. The released level failed one item:
@@ -39,9 +39,9 @@ Release run
 -----------
 
 Commit 2b311d8 was cloned into an empty folder and built and signed off as above. Both
-levels built in 12 minutes side by side, and both gave SIGNOFF PASS with the release bars.
-The sign-off runs took 50 and 49 minutes beside each other and beside the ECO's sign-off,
-and the own checks 8 minutes each.
+levels built in 8 minutes side by side, and both gave SIGNOFF PASS with the release bars.
+The sign-off runs took 46 and 49 minutes beside each other and beside the ECO's sign-off,
+and the own checks 13 and 14 minutes.
 
 .. code-block:: text
 

@@ -26,8 +26,8 @@ hand-off, which the chip team already holds. Each level's package sets its extra
 | level | extractors | SRAMs | die (um) | placed instances | state |
 |---|---|---|---|---|---|
 | `eumeces_prs_x6` | 6 | 12 | 153.414 x 128.250 | 43,435 | release 1.3, commit 2b311d8 (design b103f47), signed off |
-| `eumeces_prs` | 4 | 10 | 150.93 x 126.09 | 40,218 | release 1.2, commit ac06501 (design 4298034), signed off |
-| `eumeces_prs_eco1` | 4 | 10 | 150.93 x 126.09 | 40,228 | ECO 1 on release 1.2's routed design (commit 36d25a8), signed off; release 1.4 follows its release run |
+| `eumeces_prs` | 4 | 10 | 150.93 x 126.09 | 40,218 | release 1.2, commit ac06501 (design 4298034), signed off; the start of ECO 1 |
+| `eumeces_prs_eco1` | 4 | 10 | 150.93 x 126.09 | 40,228 | release 1.4 of `eumeces_prs`, commit 4d6b075 (ECO of 36d25a8), signed off |
 
 **Release 1.3, signed off.** From a clean checkout of commit 2b311d8, `make` and `make signoff
 SIGNOFF_FLAGS=--release` gave SIGNOFF PASS on both levels in both modes at every corner, with
@@ -37,21 +37,24 @@ run, and the project's own checks and the views' read-back check passed on both 
 netlist from that build are byte for byte those of release 1.2. Its release notes are
 [doc/release-1.3.rst](doc/release-1.3.rst).
 
-**ECO 1, signed off.** `eumeces_prs_eco1` is a script on release 1.2's routed database that
-puts a buffer at each SRAM's clock pin (run record "ECO 1"). Built by `make
-TOP=eumeces_prs_eco1` from commit 36d25a8, it gave SIGNOFF PASS in both modes at every corner
-with its frozen check, and its own checks passed. Its release as 1.4 of the four-extractor
-level follows once a release run from a clean checkout has passed.
+**Release 1.4, signed off.** `eumeces_prs_eco1` is ECO 1, a script on release 1.2's routed
+database that puts a buffer at each SRAM's clock pin, and its design is release 1.4 of the
+four-extractor level (run record "ECO 1", release notes
+[doc/release-1.4.rst](doc/release-1.4.rst)). From a clean checkout of commit 4d6b075, `make`
+and `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for both levels and the ECO,
+every figure equal to the recorded runs, and the own checks, the views checks and the ECO's
+comparison of its views with release 1.2's passed on all three.
 
 ## Targets and results
 
 The figures of `eumeces_prs_x6` come from the release run of commit 2b311d8 (run record
 "Release 1.3"), equal to its recorded run of commit a90f610, design b103f47. Those of
-`eumeces_prs` come from the recorded run of ECO 1 on commit 36d25a8 (run record "ECO 1"),
-whose frozen start is release 1.2's routed design. Figures marked "flow's clock report" come
+`eumeces_prs` are release 1.4's, from the recorded run of ECO 1 on commit 36d25a8, which the
+release run of commit 4d6b075 repeated (run record "ECO 1"); the ECO's frozen start is
+release 1.2's routed design. Figures marked "flow's clock report" come
 from `make clock-report` of the same builds.
 
-| target | required | `eumeces_prs_x6`, release 1.3 | `eumeces_prs` with ECO 1 |
+| target | required | `eumeces_prs_x6`, release 1.3 | `eumeces_prs`, release 1.4 (ECO 1) |
 |---|---|---|---|
 | core clock | 833 ps, setup at SS 0.63 V 100 C with 25 ps uncertainty and 5% OCV | +72.8 ps setup slack at SS (functional mode), +353.5 ps in scan shift | +60.4 ps, +375.2 ps in scan shift |
 | hold | at FF with 8 ps uncertainty | +6.8 ps at FF in both modes | +6.9 ps |
@@ -100,7 +103,8 @@ The peak-load IR maps are [doc/ir_map_x6.png](doc/ir_map_x6.png) and
 assignments used are [doc/bumps_x6.csv](doc/bumps_x6.csv) and [doc/bumps.csv](doc/bumps.csv);
 each map is drawn at its level's peak window, which its title names. `make power-split` gives
 the sign-off power by cell class. The release notes give what
-[release 1.3](doc/release-1.3.rst), [release 1.2](doc/release-1.2.rst) and
+[release 1.4](doc/release-1.4.rst), [release 1.3](doc/release-1.3.rst),
+[release 1.2](doc/release-1.2.rst) and
 [release 1.1](doc/release-1.1.rst) change and what [release 1.0](doc/release-1.0.rst) held,
 and how each is built from its commit.
 
@@ -131,17 +135,16 @@ Closed:
 - Release 1.3: `eumeces_prs_x6` signed off from a clean checkout with the release bars, its
   own checks, composition, hand-off views and peak-load IR map (run records "Derivative
   sign-off" and "Release 1.3").
-- ECO 1 on the four-extractor level: a buffer at each SRAM clock pin, 18.8 ps at TT against
-  126.3 ps, signed off with its frozen check, its own checks and its views within 0.28 ps of
-  release 1.2's port arcs with the same LEF (run record "ECO 1").
+- Release 1.4, ECO 1 on the four-extractor level: a buffer at each SRAM clock pin, 18.8 ps at
+  TT against 126.3 ps, signed off from a clean checkout with its frozen check, its own checks
+  and its views within 0.28 ps of release 1.2's port arcs with the same LEF (run record
+  "ECO 1").
 - CI for both levels side by side: bench, coverage and mutants, the enable check, the reset
   check, the flow through placement repair with its placed checks, equivalence of the placed
   netlist, early sign-off, and the floorplan and scan checks.
 
 Open:
 
-- Release 1.4 of the four-extractor level (ECO 1) waits for its release run from a clean
-  checkout.
 - The power target of release 1.1, judged again at the peak window, is missed: less than
   release 1.0 outside the SRAM estimate by 10% asks for 48.16 mW, and the four-extractor level
   draws 51.99 mW in release 1.2 and 52.10 mW with ECO 1 (1.1: 53.47 mW). At the peak the
@@ -184,5 +187,6 @@ merge), OpenROAD (placement-stage pictures), Python 3 with numpy and ImageMagick
 DejaVu fonts (hand-off pictures), make and Tcl.
 
 The test command is `make ci` (run by `.ci/run`, which installs make, Tcl and Python). It runs
-both levels side by side at 4 threads each, and took 16 and 18 minutes from clean clones of
-commits a90f610 and 7b27bac, with other runs on the same machine.
+both levels side by side at 4 threads each, and took 15 minutes from a clean clone of commit
+4d6b075, with other runs on the same machine. ECO 1 needs the routed database, so CI leaves it
+to `make` and `make signoff`.
