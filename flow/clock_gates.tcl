@@ -253,6 +253,73 @@ foreach gate $gates {
 close $report
 puts "clock_gates: $links copy links, [llength $gates] gates, $region_count regions of at most $gate_region_limit flops, $clone_count clones of at most $gate_clone_limit flops"
 
+# spare flops onto clones
+# each spare flop takes the nearest clone of its tile of the trunk, before
+# the trunk's sizing sees the loads, so that a later register can take a
+# gated clock by metal alone
+if {[llength $spare_cells]} {
+  set core [$block getCoreArea]
+  lassign $trunk_tiles columns rows
+  proc tile_of {x y} {
+    global core columns rows
+    list [expr {min($columns - 1, ($x - [$core xMin]) * $columns / [$core dx])}] \
+      [expr {min($rows - 1, ($y - [$core yMin]) * $rows / [$core dy])}]
+  }
+  # the clock port behind a net, through gates and buffers
+  proc root_port {net} {
+    while {[llength [$net getBTerms]] == 0} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        return ""
+      }
+      set inputs [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      set net [expr {[is_gate $driver] ? [[$driver findITerm CLK] getNet] : [[lindex $inputs 0] getNet]}]
+    }
+    [lindex [$net getBTerms] 0] getName
+  }
+
+  set clones_by_tile [dict create]
+  foreach inst [$block getInsts] {
+    if {![is_gate $inst]} continue
+    set clock [[$inst findITerm CLK] getNet]
+    if {![string match clock_region_* [$clock getName]] || [root_port $clock] ne $spare_clock} continue
+    dict lappend clones_by_tile [tile_of {*}[centre $inst]] $inst
+  }
+  set report [open $stage_dir/spare_clocks.txt w]
+  set spare_flops 0
+  set farthest 0.0
+  foreach inst [$block getInsts] {
+    if {![string match $spare_pattern [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    lassign [centre $inst] x y
+    set tile [tile_of $x $y]
+    if {![dict exists $clones_by_tile $tile]} {
+      error "clock_gates: no gate clone in tile $tile for [$inst getName]"
+    }
+    set best ""
+    foreach clone [dict get $clones_by_tile $tile] {
+      lassign [centre $clone] clone_x clone_y
+      set distance [expr {(abs($clone_x - $x) + abs($clone_y - $y)) / double($dbu)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $clone $distance]
+      }
+    }
+    lassign $best clone distance
+    set pin [$inst findITerm $spare_clock_pin]
+    $pin disconnect
+    $pin connect [[$clone findITerm GCLK] getNet]
+    puts $report [format "%s %s %s %.1f" [$inst getName] [$clone getName] [[[$clone findITerm GCLK] getNet] getName] $distance]
+    incr spare_flops
+    set farthest [expr {max($farthest, $distance)}]
+  }
+  close $report
+  puts [format "clock_gates: %d spare flops on the nearest clone of their tile, at most %.1f um away" $spare_flops $farthest]
+}
+
 detailed_placement
 check_placement -verbose
 

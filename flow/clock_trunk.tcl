@@ -344,7 +344,10 @@ proc registers_below {inst} {
         set load [$iterm getInst]
         set master [$load getMaster]
         if {[$master isSequential] && ![string match $::clock_gate_pattern [$master getName]]} {
-          lappend pins [sta_pin $iterm]
+          # spare flops load the clones but take no part in the aim
+          if {![string match $::spare_pattern [$load getName]]} {
+            lappend pins [sta_pin $iterm]
+          }
         } elseif {![$master isBlock]} {
           lappend queue $load
         }

@@ -9,7 +9,7 @@ FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/bumps.tcl $(SYNTH
 GRID_INPUTS := flow/pdn.tcl flow/bumps.tcl $(BUILD)/floorplan/floorplan.odb
 PLACE_INPUTS := flow/place.tcl $(BUILD)/grid/grid.odb
 SCAN_INPUTS := flow/scan_stitch.tcl $(BUILD)/place/place.odb
-PLACE_OPT_INPUTS := flow/place_opt.tcl flow/figures.tcl $(BUILD)/scan/scan.odb $(SDC_FUNC) $(MACRO_LIBS)
+PLACE_OPT_INPUTS := flow/place_opt.tcl flow/spares.tcl flow/figures.tcl $(BUILD)/scan/scan.odb $(SDC_FUNC) $(MACRO_LIBS)
 IR_INPUTS := flow/ir.tcl flow/bumps.tcl $(BUILD)/place_opt/place_opt.odb $(SDC_FUNC) $(MACRO_LIBS)
 
 # layout stages

@@ -13,6 +13,11 @@ set_dont_use $dont_use
 set_thread_count $place_threads
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# spare cells, before the timing-driven placement, which takes them as fixed
+if {[llength $spare_cells]} {
+  source flow/spares.tcl
+}
+
 # unconstrained endpoints and constraints that match nothing stop the flow
 check_setup -unconstrained_endpoints -verbose > $stage_dir/check_setup.rpt
 if {[file size $stage_dir/check_setup.rpt] > 0} {

@@ -143,7 +143,7 @@ proc centre {inst} {
 # flops by clock
 set flops [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match $spare_pattern [$inst getName]]} continue
   dict lappend flops [clock_of $inst] [list $inst {*}[centre $inst] [sync_first $inst]]
 }
 foreach clock [dict keys $flops] {
@@ -216,7 +216,7 @@ sweep $tie_net
 
 set unchained 0
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match $spare_pattern [$inst getName]]} continue
   set net [[$inst findITerm SI] getNet]
   if {$net ne "NULL"} {
     set driver [driver_of $net]

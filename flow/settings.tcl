@@ -92,6 +92,13 @@ set place_density 0.60
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# spare cells
+# a level may place clusters of spare cells for later metal-only changes
+# (flow/spares.tcl); every stage and check leaves cells of this name to the
+# spare report. the released level has none
+set spare_pattern spare_*
+set spare_cells {}
+
 # scan
 set scan_en_port scan_en
 set scan_chains {clk_core 40 clk_reg 1}

@@ -47,3 +47,24 @@ set route_setup_margin 45
 # an extractor's rank 7 index adder, whose hold met by 24 ps at SS and 66 ps at
 # FF without them, and made that template read the worst setup path (+36 ps)
 set route_hold_padding 0
+
+# spare cells
+# a cluster at the centre of each of 8 x 6 cells of the core and one in each
+# strip east of the last srams, so that every site lies within about 20 um
+# of one. the mix follows the functions of release 1.5's final netlist that
+# a logic fix takes most: inverters (3,534), buffers (6,000, most from
+# repair), and-or gates, xor and xnor for the field compares, and the
+# design's flop. LVT, since a metal-only change can't swap the threshold
+set spare_grid {8 6}
+set spare_cells {
+  INVx1_ASAP7_75t_L 3 INVx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 3 BUFx4_ASAP7_75t_L 1
+  NAND2x1_ASAP7_75t_L 3 NOR2x1_ASAP7_75t_L 2 AOI22x1_ASAP7_75t_L 2 OAI22x1_ASAP7_75t_L 2
+  XNOR2x1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 2
+}
+set spare_tie_master TIELOx1_ASAP7_75t_L
+set spare_ties 2
+set spare_rows 4
+set spare_clock clk_core
+set spare_clock_pin CLK
+# farthest that a cluster moves off an obstacle (um)
+set spare_move_limit 15
