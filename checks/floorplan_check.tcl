@@ -323,9 +323,12 @@ check keepout-shapes [expr {$low_shapes == 0 && $low_wires == 0}] \
   "$low_shapes supply shapes and $low_wires signal wires below M$lowest_open_layer inside"
 
 # utilization: cells and macros over the core less the keep-out
+# spare cells are left out of the figure, as taps are, and shown beside it
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 set cells 0
+set spares 0
 set slvt_cells 0
 dict for {name component} $components {
   set master [lindex $component 0]
@@ -335,6 +338,9 @@ dict for {name component} $components {
     set macro_area [expr {$macro_area + $width * $height}]
   } elseif {$class in {{CORE WELLTAP} {CORE SPACER} ENDCAP {ENDCAP PRE} {ENDCAP POST}}} {
     continue
+  } elseif {[string match $spare_pattern $name]} {
+    set spare_area [expr {$spare_area + $width * $height}]
+    incr spares
   } else {
     set cell_area [expr {$cell_area + $width * $height}]
     incr cells
@@ -354,13 +360,18 @@ if {[info exists ::env(FLOORPLAN_FINAL)]} {
     [format "%.2f%% (cells %.1f um2, macros %.1f um2, core less keep-out %.1f um2), target %.0f%% within %.0f" \
       $measured $cell_area $macro_area $free_area $target_utilization $utilization_tolerance]
 }
+if {$spares > 0 || [llength $spare_cells]} {
+  puts [format "note  %-22s %d cells, %.1f um2, utilization %.2f%% with them" spare-cells $spares $spare_area \
+    [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $free_area}]]
+}
 
 set slvt_share [expr {100.0 * $slvt_cells / max(1, $cells)}]
 check slvt-share [expr {$slvt_share <= $slvt_limit}] \
   [format "%d of %d cells SLVT (%.1f%%), at most %.0f%%" $slvt_cells $cells $slvt_share $slvt_limit]
 
-check instance-count [expr {$cells > 0 && $cells <= $instance_limit}] \
-  "$cells placed instances, taps and fill excluded, at most $instance_limit"
+# the ceiling holds the spare cells too
+check instance-count [expr {$cells > 0 && $cells + $spares <= $instance_limit}] \
+  "$cells placed instances[expr {$spares ? " and $spares spare cells" : ""}], taps and fill excluded, at most $instance_limit"
 
 # bump table: the 40 um checkerboard from VDD at (20, 20), every bump in it once,
 # and the VDD bump nearest the keep-out the only one that feeds nothing
@@ -709,10 +720,21 @@ foreach input $inputs {
     lappend chain_faults "chain $index ends on [lindex $members end], a synchronizer's first stage"
   }
 }
-set scan_flops [llength [lmap name [dict keys $components] {if {![string match SDFH* [master_of $name]]} continue; set name}]]
-set plain_flops [llength [lmap name [dict keys $components] {if {![string match DFF* [master_of $name]]} continue; set name}]]
-if {[dict size $chained] != $scan_flops || $plain_flops > 0} {
-  lappend chain_faults "[dict size $chained] of $scan_flops scan flops chained, $plain_flops flops without scan"
+# spare flops belong on no chain
+set functional [lmap name [dict keys $components] {if {[string match $spare_pattern $name]} continue; set name}]
+set scan_flops [llength [lmap name $functional {if {![string match SDFH* [master_of $name]]} continue; set name}]]
+set plain_flops [llength [lmap name $functional {if {![string match DFF* [master_of $name]]} continue; set name}]]
+set spare_flops [llength [lmap name [dict keys $components] {
+  if {![string match $spare_pattern $name] || ![string match SDFH* [master_of $name]]} continue
+  set name
+}]]
+set chained_spares [lmap name [dict keys $chained] {if {![string match $spare_pattern $name]} continue; set name}]
+if {[llength $chained_spares]} {
+  lappend chain_faults "[llength $chained_spares] spare flops on a chain, [lindex $chained_spares 0] among them"
+}
+set chained_functional [expr {[dict size $chained] - [llength $chained_spares]}]
+if {$chained_functional != $scan_flops || $plain_flops > 0} {
+  lappend chain_faults "$chained_functional of $scan_flops scan flops chained, $plain_flops flops without scan"
 }
 dict for {clock count} $target_chains {
   if {![dict exists $per_clock $clock] || [dict get $per_clock $clock] != $count} {
@@ -720,7 +742,7 @@ dict for {clock count} $target_chains {
   }
 }
 check chains [expr {[llength $chain_faults] == 0}] \
-  "[llength $inputs] chains ([join [lmap {clock count} $per_clock {string cat $count " on " $clock}] {, }]), longest $longest, $scan_flops scan flops[expr {[llength $chain_faults] ? ": [join [lrange $chain_faults 0 2] {; }]" : ""}]"
+  "[llength $inputs] chains ([join [lmap {clock count} $per_clock {string cat $count " on " $clock}] {, }]), longest $longest, $scan_flops scan flops[expr {$spare_flops ? " and $spare_flops spare flops apart" : ""}][expr {[llength $chain_faults] ? ": [join [lrange $chain_faults 0 2] {; }]" : ""}]"
 
 set failed [llength [lmap result $results {if {[lindex $result 1]} continue; set result}]]
 puts "floorplan: [expr {[llength $results] - $failed}] passed, $failed failed"

@@ -13,6 +13,9 @@ parser.add_argument("--inversions", type=pathlib.Path)
 parser.add_argument("--limit", type=int, default=400)
 arguments = parser.parse_args()
 
+# spare cells, which the spare report checks
+SPARE_PREFIX = "spare_"
+
 findings = []
 
 
@@ -315,7 +318,14 @@ for index in range(width):
     print(f"scan chains: chain {index:2d} {listed.get('clock', '?'):8s} length {listed['length']:3d} "
           f"traced {len(members):3d} {'inverting' if inverted else 'in phase'}")
 
-flops = [name for name, (master, _) in instances.items() if kind(master) == "flop"]
+# spare flops belong on no chain
+spares = [name for name, (master, _) in instances.items()
+          if kind(master) == "flop" and name.startswith(SPARE_PREFIX)]
+chained_spares = [name for name in spares if name in chained]
+if chained_spares:
+    finding(f"{len(chained_spares)} spare flops are on a chain, {chained_spares[0]} among them")
+flops = [name for name, (master, _) in instances.items()
+         if kind(master) == "flop" and not name.startswith(SPARE_PREFIX)]
 unchained = [name for name in flops if name not in chained]
 if unchained:
     finding(f"{len(unchained)} scan flops are on no chain, {unchained[0]} among them")
@@ -359,6 +369,7 @@ if probed:
 else:
     finding("no scan flop to probe, so no bench parameters were written")
 
-print(f"scan chains: {len(flops)} scan flops on {width} chains, longest {max(lengths, default=0)}, "
+spare_note = f" ({len(spares)} spare flops apart)" if spares else ""
+print(f"scan chains: {len(flops)} scan flops{spare_note} on {width} chains, longest {max(lengths, default=0)}, "
       f"{len(probed)} probed with inversions from {arguments.inversions or 'the trace'}, {len(findings)} findings")
 sys.exit(1 if findings else 0)

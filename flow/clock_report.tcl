@@ -35,12 +35,18 @@ proc clock_arrival {pin clock corner} {
 }
 
 # registers of each clock
-# rising-edge flops only; clock gates and macros are no sinks of the tree
+# rising-edge flops only; clock gates and macros are no sinks of the tree.
+# spare flops are kept apart, out of the insertion delay and spread figures
+set spare_sinks [dict create clk_core {} clk_reg {}]
 foreach clock {clk_core clk_reg} {
   dict set sinks $clock [lmap pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
     if {$master in $macro_masters || [string match ICG* $master]} continue
+    if {[string match $spare_pattern [get_full_name $cell]]} {
+      dict lappend spare_sinks $clock $pin
+      continue
+    }
     set pin
   }]
 }
@@ -84,7 +90,8 @@ foreach clock {clk_core clk_reg} {
 
 # clock pin slew
 # the worst rising or falling slew at the flops' and the macros' clock pins,
-# which sign-off holds under its clock slew limit at the typical corner
+# which sign-off holds under its clock slew limit at the typical corner. the
+# spare flops' pins count here, since a later change clocks a register there
 proc pin_slew {pin corner} {
   with_output_to_variable text [list report_slews -scene $corner $pin]
   set values [regexp -all -inline {[0-9]+\.[0-9]+} [lindex [split [string trim $text] \n] end]]
@@ -99,7 +106,7 @@ puts $report [format "%-6s %14s %14s %14s" corner flop_slew_ps macro_slew_ps wor
 foreach corner $view_corners {
   set flop_worst 0.0
   foreach clock {clk_core clk_reg} {
-    foreach pin [dict get $sinks $clock] {
+    foreach pin [concat [dict get $sinks $clock] [dict get $spare_sinks $clock]] {
       set flop_worst [expr {max($flop_worst, [pin_slew $pin $corner])}]
     }
   }
@@ -364,6 +371,45 @@ foreach class [lrange $class_order 1 end] {
     expr {[dict exists $cell_counts "$class,$clock"] ? [dict get $cell_counts "$class,$clock"] : 0}
   }]
   puts $report [format "%-18s %9d %9d %9d" $class {*}$counts [tcl::mathop::+ {*}$counts]]
+}
+
+# spare flops
+# each one's clock followed up to the gate clone above it
+set spare_flops [lmap inst [$block getInsts] {
+  if {![string match $spare_pattern [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  set inst
+}]
+if {[llength $spare_flops] || [llength $spare_cells]} {
+  set spare_clones [dict create]
+  set ungated 0
+  foreach inst $spare_flops {
+    set net [[$inst findITerm $spare_clock_pin] getNet]
+    set clone ""
+    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} break
+      set source [$driver getInst]
+      if {[string match $clock_gate_pattern [[$source getMaster] getName]]} {
+        set clone $source
+        break
+      }
+      set input [clock_input $source]
+      if {$input eq "NULL"} break
+      set net [$input getNet]
+    }
+    if {$clone eq ""} {
+      incr ungated
+    } else {
+      dict set spare_clones $clone 1
+    }
+  }
+  set line [format "spare flops: %d, %d on clk_core and %d on clk_reg, under %d gate clones, %d under no gate,\
+    left out of the register figures" \
+    [llength $spare_flops] [llength [dict get $spare_sinks clk_core]] [llength [dict get $spare_sinks clk_reg]] \
+    [dict size $spare_clones] $ungated]
+  puts $report ""
+  puts $report $line
+  puts "clock: $line"
 }
 
 # taps

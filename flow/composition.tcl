@@ -65,6 +65,7 @@ set classes {
   rebuilt      "logic rebuilt by setup repair"             1
   ties         "tie cells"                                 1
   unclassified "unclassified"                              1
+  spares       "spare cells"                               0
   macros       "SRAM macros"                               0
   taps         "taps"                                      0
   decap        "decap"                                     0
@@ -82,6 +83,9 @@ foreach inst [$block getInsts] {
   set type [$master getType]
   if {[$master isBlock]} {
     set class macros
+  } elseif {[string match $spare_pattern $name]} {
+    # spare cells and their ties, whatever their master
+    set class spares
   } elseif {$type eq "CORE_WELLTAP" || [string match ENDCAP* $type]} {
     set class taps
   } elseif {$type eq "CORE_SPACER"} {
@@ -183,9 +187,9 @@ dict for {inst class} $class_of {
   set master [$inst getMaster]
   dict incr count $class
   dict set area $class [expr {[dict get $area $class] + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  # the floorplan check's own count: every cell but macros, taps and spacers
+  # the floorplan check's own count: every cell but macros, taps, spacers and spares
   if {![$master isBlock] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}
-      && ![string match ENDCAP* [$master getType]]} {
+      && ![string match ENDCAP* [$master getType]] && ![string match $spare_pattern [$inst getName]]} {
     incr placed_check
   }
 }
@@ -210,6 +214,10 @@ foreach {key label counted} $classes {
   }
 }
 puts $file [format "%-40s %8d %10.1f" "placed total" $placed $placed_area]
+if {[dict get $count spares] > 0} {
+  puts $file [format "%-40s %8d %10.1f" "placed total with spare cells" [expr {$placed + [dict get $count spares]}] \
+    [expr {$placed_area + [dict get $area spares]}]]
+}
 puts $file [format "%-40s %8d" "placed count of the floorplan check" $placed_check]
 puts $file [format "%-40s %8d" "all instances" [llength [$block getInsts]]]
 
@@ -511,14 +519,14 @@ puts $file "hold buffers by path class, FF with routed parasitics, times in ps"
 puts $file "skew: capture clock less launch clock, each the mean of early and late arrival (a port launches at its pin)"
 puts $file "hold skew: late capture clock less early launch clock, less the pessimism of their common clock path"
 puts $file "bare: slack less the delay of the hold buffers on the path"
-puts $file "spare at M: buffers that the paths could lose at their present delay and keep M of slack"
-puts $file "spare no skew: the same at $route_hold_margin, with the skew taken out of the slack"
+puts $file "surplus at M: buffers that the paths could lose at their present delay and keep M of slack"
+puts $file "surplus no skew: the same at $route_hold_margin, with the skew taken out of the slack"
 puts $file ""
 set header [format "%-20s %7s %9s %6s %6s %7s %7s %6s" class buffers endpoints skew "hold skew" slack "slack" bare]
 foreach margin $margins {
-  append header [format " %8s" spare]
+  append header [format " %8s" surplus]
 }
-append header [format " %8s" spare]
+append header [format " %8s" surplus]
 puts $file $header
 set header [format "%-20s %7s %9s %6s %9s %7s %7s %6s" "" "" "" med med min med med]
 foreach margin $margins {
@@ -586,7 +594,7 @@ foreach delay {5 10 20} {
   }
   lappend delay_spares "$spare at $delay"
 }
-puts $file "port paths, spare at $route_hold_margin with a minimum input delay of 5, 10 and 20: [join $delay_spares {, }]"
+puts $file "port paths, surplus at $route_hold_margin with a minimum input delay of 5, 10 and 20: [join $delay_spares {, }]"
 
 # every scan link by the clock leaves of its two flops
 set flop_by_name [dict create]
@@ -632,9 +640,9 @@ if {$wrong_links > 0} {
 # each buffered link to the median of those
 set leaf_skew [median [lmap link [dict get $links same_leaf] {lindex $link 0}]]
 puts $file ""
-puts $file "every scan link by the clock relation of its two flops; spare is taken at the median hold skew"
+puts $file "every scan link by the clock relation of its two flops; surplus is taken at the median hold skew"
 puts $file "of links within one leaf and $route_hold_margin of slack"
-puts $file [format "%-22s %6s %8s %7s %9s %9s %6s %8s" relation links buffered buffers "hold skew" "hold skew" bare spare]
+puts $file [format "%-22s %6s %8s %7s %9s %9s %6s %8s" relation links buffered buffers "hold skew" "hold skew" bare surplus]
 puts $file [format "%-22s %6s %8s %7s %9s %9s %6s %8s" "" "" "" "" med p90 med ""]
 set scan_relations {same_leaf "same leaf" same_gate "same gate, other leaf" other_gate "other gate"}
 set per_link [dict create]

@@ -17,6 +17,7 @@ ROWS = [
     ("port_output", "output buffers"),
     ("polarity", "polarity inverters at flop outputs"),
     ("other", "other logic"),
+    ("spares", "spare cells"),
     ("macro_pins", "SRAM pins"),
 ]
 
@@ -28,7 +29,7 @@ EMPTY = {"taps", "decap", "fill"}
 # the limits give, and the switching of the macros' own pins
 MACROS = "macros"
 
-CLASSES = {"flops", "polarity", "hold", "port", MACROS, *CLOCK} | OTHER | EMPTY
+CLASSES = {"flops", "polarity", "hold", "port", "spares", MACROS, *CLOCK} | OTHER | EMPTY
 
 
 # the classes' dynamic power is listed apart from the leakage of all cells

@@ -10,6 +10,9 @@ parser.add_argument("chains", type=pathlib.Path)
 parser.add_argument("output", type=pathlib.Path)
 arguments = parser.parse_args()
 
+# spare cells, which the spare report checks
+SPARE_PREFIX = "spare_"
+
 faults = []
 
 
@@ -152,7 +155,14 @@ for chain in listed:
               f"{len(expected)} of length {chain['length']}, first difference at position {first + 1}")
     written.append((chain, members, inverted))
 
-unchained = sorted(name for name, master in masters.items() if stage(master) == "flop" and name not in chained)
+# spare flops belong on no chain
+spares = sorted(name for name, master in masters.items()
+                if stage(master) == "flop" and name.startswith(SPARE_PREFIX))
+chained_spares = sorted(name for name in spares if name in chained)
+if chained_spares:
+    fault(f"{len(chained_spares)} spare flops are on a chain, {chained_spares[0]} among them")
+unchained = sorted(name for name, master in masters.items()
+                   if stage(master) == "flop" and name not in chained and not name.startswith(SPARE_PREFIX))
 if unchained:
     fault(f"{len(unchained)} scan flops are on no chain, {unchained[0]} among them")
 if faults:
@@ -173,4 +183,5 @@ for chain, members, inverted in written:
 arguments.output.write_text("\n".join(lines) + "\n")
 
 inverting = sum(inverted for _, _, inverted in written)
-print(f"chain file: {len(written)} chains, {len(chained)} flops, {inverting} chains inverting at scan_out")
+spare_note = f", {len(spares)} spare flops apart" if spares else ""
+print(f"chain file: {len(written)} chains, {len(chained)} flops, {inverting} chains inverting at scan_out{spare_note}")
