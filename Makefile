@@ -120,14 +120,15 @@ signoff: $(LEVEL_DIR)/synth/netlist.v $(BUILD)/final/final.def $(BUILD)/final/fi
 
 # the project's own checks of the final design: reset from unknown, the clock
 # gate and sram enables, a shift through every chain of the final netlist, the
-# floorplan targets of the placed and of the routed design, and for an ECO its
-# views against the level's
+# floorplan targets of the placed and of the routed design, the spare report
+# of a level with spare cells, and for an ECO its views against the level's
 own-checks: $(BUILD)/final/final.v
 	$(MAKE) --no-print-directory reset-check RESET_NETLIST=$(BUILD)/final/final.v
 	$(MAKE) --no-print-directory enable-check ENABLE_NETLIST=$(BUILD)/final/final.v
 	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(BUILD)/final/final.v SCAN_CHAINS=$(CHAIN_ORDER)
 	$(MAKE) --no-print-directory TOP=$(TOP) floorplan-check
 	$(LAYOUT_ENV) BUILD_DIR=$(LEVEL_DIR) FLOORPLAN_FINAL=1 tclsh checks/floorplan_check.tcl $(BUILD)/final/final.def
+	$(if $(SPARES),$(MAKE) --no-print-directory spare-report)
 	$(if $(ECO),$(MAKE) --no-print-directory view-compare)
 
 # ci

@@ -77,6 +77,17 @@ VIEW_FILES := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v
   $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib $(VIEW_DIR)/$(TOP)_$(corner).spef \
     $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode)_$(corner).sdc)) $(SHIFT_MODELS)
 
+# a level whose settings place spare cells gives their grid and the macro
+# halo here, and its views hold the spare map
+SPARES := $(shell printf '%s\n' 'source flow/settings.tcl' \
+  'puts [expr {[llength $$spare_cells] ? "$$spare_grid $$macro_halo" : "none"}]' | TOP=$(TOP) FLOW_HOME=$(FLOW_HOME) tclsh)
+ifeq ($(SPARES),)
+$(error the settings of $(TOP) could not be read for its spare cells)
+endif
+override SPARES := $(filter-out none,$(SPARES))
+SPARE_MAP := $(VIEW_DIR)/$(TOP)_spares.csv
+VIEW_FILES += $(if $(SPARES),$(SPARE_MAP))
+
 $(VIEW_DIR)/func.sdc $(VIEW_DIR)/shift.sdc: $(VIEW_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v "set_driving_cell" $< > $@
@@ -191,3 +202,32 @@ power-split: $(BUILD)/final/composition.txt flow/power_split.py
 	python3 flow/power_split.py $(BUILD)/final/composition_classes.tsv $(POWER_SIGNOFF) signoff/$(CONFIG).limits.toml \
 	  > $(BUILD)/final/power_split.txt
 	@cat $(BUILD)/final/power_split.txt
+
+# spare cells
+# the spare report judges the final database against the placement stage's
+# spare list, and writes the spare map beside the views. a report that ends
+# in a verdict is kept, a failing one too, so that the map serves the views;
+# spare-report passes only on a verdict of PASS
+SPARE_REPORT := $(BUILD)/final/spare_report.txt
+SPARE_GUARD = test -n "$(SPARES)" || { echo "$(TOP) has no spare cells (spare_cells is empty)"; exit 1; }
+
+$(SPARE_REPORT): flow/spare_report.tcl flow/settings.tcl flow/settings_route.tcl $(LEVEL_SETTINGS) \
+  $(BUILD)/final/final.odb $(BUILD)/place_opt/place_opt.odb $(CHAIN_ORDER)
+	@$(SPARE_GUARD)
+	SPARE_CHAINS=$(CHAIN_ORDER) $(LAYOUT_ENV) $(PNR) flow/spare_report.tcl > $(@D)/spare_report.log 2>&1; \
+	  grep -q "^verdict: " $@ 2>/dev/null || { tail -20 $(@D)/spare_report.log; echo "spare report: no verdict"; exit 1; }
+
+$(SPARE_MAP): $(SPARE_REPORT)
+	@test -f $@
+
+.PHONY: spare-report
+spare-report:
+	@$(SPARE_GUARD)
+	@$(MAKE) --no-print-directory $(SPARE_REPORT)
+	@grep "^fail:\|^verdict:" $(SPARE_REPORT)
+	@grep -q "^verdict: PASS" $(SPARE_REPORT)
+
+doc/spares$(DOC_SUFFIX).png: flow/spare_picture.py flow/pictures.py $(BUILD)/final/final.def $(LEVEL_SETTINGS)
+	@$(SPARE_GUARD)
+	python3 flow/spare_picture.py --def $(BUILD)/final/final.def --lef $(PICTURE_LEFS) \
+	  --grid $(wordlist 1,2,$(SPARES)) --halo $(word 3,$(SPARES)) -o $@
