@@ -194,6 +194,17 @@ $(BUILD)/$(COMPOSITION_STAGE)/composition.txt: $(BUILD)/$(COMPOSITION_STAGE)/$(C
 .PHONY: composition
 composition: $(BUILD)/$(COMPOSITION_STAGE)/composition.txt
 
+# demand of the global routes on the tracks around a point (MAP_CENTRE, um),
+# for judging a change there before detailed routing
+MAP_CENTRE ?=
+
+.PHONY: congestion-map
+congestion-map: $(BUILD)/route/route.odb flow/congestion_map.tcl
+	@test -n "$(MAP_CENTRE)" || { echo "congestion map: give the centre as MAP_CENTRE=\"X Y\" in um"; exit 1; }
+	MAP_CENTRE="$(MAP_CENTRE)" $(LAYOUT_ENV) $(PNR) flow/congestion_map.tcl > $(BUILD)/route/congestion_map.log 2>&1 \
+	  || { tail -20 $(BUILD)/route/congestion_map.log; exit 1; }
+	@grep "^congestion:" $(BUILD)/route/congestion_map.log
+
 # power of a sign-off run by those classes, from its output folder
 POWER_SIGNOFF ?= build/signoff/$(CONFIG)
 
