@@ -411,12 +411,15 @@ proc even_arrivals {insts masters} {
 # whose hold is met at the flops' mean arrival, so they aim a little early.
 # a clone takes its region buffer's tile, a region buffer or tap gate its own
 proc register_aim {inst} {
-  global trunk_register_arrival trunk_west_lead
+  global trunk_register_arrival trunk_west_lead region_means
   set cell $inst
   if {[string match $::clock_gate_pattern [[$inst getMaster] getName]]} {
     set driver [driver_of [[$inst findITerm CLK] getNet]]
     if {$driver ne "" && [string match clock_region_* [[$driver getInst] getName]]} {
       set cell [$driver getInst]
+      if {[dict exists $region_means $cell]} {
+        return [dict get $region_means $cell]
+      }
     }
   }
   lassign [tile_of $cell] column row
@@ -429,6 +432,29 @@ proc driver_of_inst {inst} {
       return $iterm
     }
   }
+}
+
+# free registers alone in a tile
+# the builder's tree below a free gate delays its registers to the time of
+# the regions beside them, but where a tile's free sinks are registers
+# alone there is no region to meet, and four flops so placed came 90 ps
+# before the mean. buffers after such a gate bring them to the aim
+dict for {tile sinks} $free_sinks {
+  if {[lsearch -glob [lmap iterm $sinks {[$iterm getInst] getName}] clock_region_*] >= 0} continue
+  lassign $tile column row
+  set gate [$block findInst clock_free_${column}_$row]
+  set aim [register_aim $gate]
+  set registers [registers_below $gate]
+  lassign [$gate getLocation] x y
+  for {set count 0} {$count < $trunk_delay_limit} {incr count} {
+    if {$aim - [mean [lmap pin $registers {trunk_arrival $pin}]] < $trunk_delay_tolerance} break
+    set name clkbuf_free_${column}_${row}_$count
+    insert_buffer -buffer_cell $trunk_delay_master -net [[[$gate findITerm GCLK] getNet] getName] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name $name
+    estimate_parasitics -placement
+  }
+  puts [format "trunk: %d registers alone under clock_free_%d_%d take %d buffers, %.1f ps against %.1f ps" \
+    [llength $registers] $column $row $count [mean [lmap pin $registers {trunk_arrival $pin}]] $aim]
 }
 
 # clone loads
@@ -452,10 +478,21 @@ foreach inst [$block getInsts] {
 set tap_gates [lmap net [concat $gated_nets $free_nets] {[driver_of $net] getInst}]
 
 # each resize moves the arrivals above and beside it a little, so the
-# region buffers and clones are sized twice
+# region buffers and clones are sized twice. clones of one region take the
+# copies of a window bit from rank to rank, whose hold has about 9 ps of
+# bare slack at the fast corner, so a clone aims at its region's mean as it
+# stands, not at the region's aim: a late capture clone there cost some 550
+# hold buffers a picosecond
+set region_means [dict create]
 foreach {cells masters label} [list $tap_gates $trunk_gate_masters "tap gates" \
   $regions $trunk_region_masters "region buffers" $clones $trunk_clone_masters clones \
   $regions $trunk_region_masters "region buffers" $clones $trunk_clone_masters clones] {
+  set region_means [dict create]
+  if {$label eq "clones" && $trunk_clone_aim eq "region"} {
+    foreach region $regions {
+      dict set region_means $region [mean [lmap pin [registers_below $region] {trunk_arrival $pin}]]
+    }
+  }
   set resized [even_arrivals $cells $masters]
   puts "trunk: $resized of [llength $cells] $label resized"
 }

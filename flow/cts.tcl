@@ -160,18 +160,18 @@ proc clock_arrival {pin} {
 # delay to the point, comes nearest the aim
 set dbu [$block getDbUnitsPerMicron]
 foreach port [lsort -unique [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]] {
-  dict set free_nets $port [free_clock_nets $block $port]
+  dict set feed_nets $port [free_clock_nets $block $port]
 }
 # on a trunk the macros hang on the taps' input nets, whose arrival gives
 # the lead with a feed of two buffers
 if {$clock_trunk} {
-  dict set free_nets $trunk_clock $tap_inputs
+  dict set feed_nets $trunk_clock $tap_inputs
 }
 
 proc choose_feed {port pin_x pin_y aim reach} {
-  global dbu free_nets macro_wire_delay
+  global dbu feed_nets macro_wire_delay
   set best ""
-  foreach net [dict get $free_nets $port] {
+  foreach net [dict get $feed_nets $port] {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       lassign [[$iterm getInst] getLocation] x y

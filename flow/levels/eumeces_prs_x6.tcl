@@ -36,6 +36,14 @@ set trunk_register_arrival 285
 # with 25 ps under an aim of 280 ps 834, since the west regions came out
 # 12 ps after the mean
 set trunk_west_lead 35
+# clones aim at the mean arrival of their region's registers, which the
+# region buffer's sizing left, rather than at the region's aim
+set trunk_clone_aim region
+# free registers that no region shares a tile with are delayed by these,
+# to within the tolerance (ps) of their aim
+set trunk_delay_master BUFx2_ASAP7_75t_L
+set trunk_delay_tolerance 8
+set trunk_delay_limit 12
 
 # repair
 # the trunk clocks some capture registers earlier than the builder's tree,
