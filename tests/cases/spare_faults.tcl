@@ -33,9 +33,9 @@ puts [format "spare faults: %s moved from (%.3f, %.3f) to (%.3f, %.3f)" $moved [
 
 # the copy, beside the placement stage's database and the chain order as
 # they are
-file mkdir $target/$stage $target/place_opt $target/cts
+file mkdir $target/$stage $target/place_opt $target/cts $target/clock_gates
 write_db $target/$stage/$stage.odb
-foreach path {place_opt/place_opt.odb cts/chains.txt} {
+foreach path {place_opt/place_opt.odb cts/chains.txt clock_gates/spare_clocks.txt} {
   file delete $target/$path
   if {[file exists $source/$path]} {
     file link -symbolic $target/$path [file normalize $source/$path]
