@@ -16,6 +16,7 @@ UNITS = [
     ("merge", "merge and key registers", "#59a14f"),
     ("control", "register access and control", "#e8c230"),
     ("buffers", "clock tree, clock gates and repair buffers", "#454545"),
+    ("spares", "spare cells", "#d01c8b"),
 ]
 UNIT_INDEX = {unit: index for index, (unit, _, _) in enumerate(UNITS)}
 FILL = len(UNITS)
@@ -63,6 +64,8 @@ def classify(design, masters):
             kinds.append(FILL)
         elif GATE_MASTER.match(part.master):
             kinds.append(UNIT_INDEX["buffers"])
+        elif part.name.startswith("spare_"):
+            kinds.append(UNIT_INDEX["spares"])
         elif "." in part.name:
             unit = unit_by_rules(part.name, NAME_RULES)
             if unit is None:
@@ -276,9 +279,10 @@ def main():
     canvas.text(margin, 18, f"Final layout of {design.name}, standard cells coloured by unit "
                 "(power straps and signal wires not drawn)", size=14, bold=True)
 
-    # legend
-    entries = [(colour, text) for _, text, colour in UNITS] + [(FILL_COLOUR, "taps, decaps and fill"),
-                                                                (SRAM_COLOUR, "SRAM")]
+    # legend, with spare cells only where the layout has them
+    spares = units.count(UNIT_INDEX["spares"])
+    entries = [(colour, text) for unit, text, colour in UNITS if unit != "spares" or spares]
+    entries += [(FILL_COLOUR, "taps, decaps and fill"), (SRAM_COLOUR, "SRAM")]
     legend_top = top + panel_height + margin - 8
     column_width = (options.width - 2 * margin) / legend_columns
     for number, (colour, text) in enumerate(entries):
@@ -288,8 +292,9 @@ def main():
         canvas.text(x + 20, y + 10, text, size=11)
 
     cells = design.cell_count(masters)
+    spare_text = f", {spares:,} of them spare" if spares else ""
     canvas.text(margin, height - 8, f"{design.name}, die {die_x1 - die_x0:.2f} x {die_y1 - die_y0:.2f} um, "
-                f"{cells:,} cells and {len(design.blocks(masters))} SRAMs", size=11, colour="#333333")
+                f"{cells:,} cells{spare_text} and {len(design.blocks(masters))} SRAMs", size=11, colour="#333333")
     canvas.save(options.output, "made by make doc/layout.png (flow/unit_picture.py) from the final DEF")
 
     drawn = [unit for unit in units if isinstance(unit, int) and unit != FILL]
