@@ -287,6 +287,29 @@ def write_png(path, rgb):
                      + chunk(b"IDAT", zlib.compress(rows.tobytes(), 9)) + chunk(b"IEND", b""))
 
 
+# the standard cells as a grey backdrop, drawn oversampled and averaged down;
+# cells for which skip is true are left out
+def cell_backdrop(design, masters, scale, oversample, colour, skip=lambda part: False):
+    die_x0, die_y0, die_x1, die_y1 = design.die
+    panel_width = round((die_x1 - die_x0) * scale)
+    panel_height = round((die_y1 - die_y0) * scale)
+    fine = scale * oversample
+    covered = np.zeros((panel_height * oversample, panel_width * oversample), np.float32)
+    for part in design.components:
+        master = masters[part.master]
+        if master.is_block or master.is_filler or skip(part):
+            continue
+        column0 = int(round((part.x - die_x0) * fine))
+        column1 = max(column0 + 1, int(round((part.x + part.width - die_x0) * fine)))
+        row0 = int(round((die_y1 - part.y - part.height) * fine))
+        row1 = max(row0 + 1, int(round((die_y1 - part.y) * fine)))
+        covered[row0:row1, column0:column1] = 1.0
+    share = covered.reshape(panel_height, oversample, panel_width, oversample).mean(axis=(1, 3))
+    white = np.array([255, 255, 255], np.float32)
+    grey = np.array(parse_colour(colour), np.float32)
+    return np.round(white + share[:, :, None] * (grey - white)).astype(np.uint8)
+
+
 def parse_colour(text):
     return tuple(int(text[index:index + 2], 16) for index in (1, 3, 5))
 

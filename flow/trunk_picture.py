@@ -6,8 +6,8 @@ from collections import defaultdict
 
 import numpy as np
 
-from pictures import (PLACEMENT, SECTION, Canvas, PictureError, parse_colour, read_def, read_lefs, statements,
-                      unescape)
+from pictures import (PLACEMENT, SECTION, Canvas, PictureError, cell_backdrop, parse_colour, read_def, read_lefs,
+                      statements, unescape)
 
 TRUNK_COLOUR = "#d7191c"
 GATE_COLOUR = "#1f4fbf"
@@ -231,21 +231,7 @@ def main():
     scale = (options.width - 2 * margin) / (die_x1 - die_x0)
     panel_width = round((die_x1 - die_x0) * scale)
     panel_height = round((die_y1 - die_y0) * scale)
-    fine = scale * options.oversample
-    covered = np.zeros((panel_height * options.oversample, panel_width * options.oversample), np.float32)
-    for part in design.components:
-        master = masters[part.master]
-        if master.is_block or master.is_filler:
-            continue
-        column0 = int(round((part.x - die_x0) * fine))
-        column1 = max(column0 + 1, int(round((part.x + part.width - die_x0) * fine)))
-        row0 = int(round((die_y1 - part.y - part.height) * fine))
-        row1 = max(row0 + 1, int(round((die_y1 - part.y) * fine)))
-        covered[row0:row1, column0:column1] = 1.0
-    share = covered.reshape(panel_height, options.oversample, panel_width, options.oversample).mean(axis=(1, 3))
-    white = np.array([255, 255, 255], np.float32)
-    grey = np.array(parse_colour(CELL_COLOUR), np.float32)
-    image = np.round(white + share[:, :, None] * (grey - white)).astype(np.uint8)
+    image = cell_backdrop(design, masters, scale, options.oversample, CELL_COLOUR)
 
     title_height = 40
     legend_height = -(-len(LEGEND) // 2) * 18 + 24
