@@ -11,7 +11,8 @@ six extractors (``eumeces_prs_x6``) was planned with findings D1 to D4, and its 
 specification was then reviewed from the requirements and the specification alone, before any
 layout of the derivative, which added cases X1 to X5. The clock trunk of the derivative
 (release 1.5) was reviewed from the requirements, the plan and the project's records, which
-added cases T1 to T5. Every fault below
+added cases T1 to T5, and its spare cells (release 1.6) the same way, which added cases P1 to
+P5. Every fault below
 changed the plan, and each names the bench run (``+test=NAME`` of the top-level testbench),
 check or flow run that covers it.
 
@@ -285,3 +286,48 @@ check or flow run that covers it.
        to it is left as routed, since the router keeps it within the other taps' time.
      - the floorplan check (no cell in the keep-out) and the clock report (that tap at
        142.4 ps at SS, its siblings at 142.1 to 143.1 ps)
+   * - P1
+     - The spares go in before detailed placement, so the database that CI checks holds 96
+       flops and 48 clock gates with clock pins tied low: the placed checks fail on an
+       unclocked register, and so do sign-off's early run and constrained check.
+     - high
+     - There is no spare clock gate. The spare flops' clock pins go on ``clk_core`` when they
+       are placed, and on the nearest gate clone of ``clk_core`` in their tile at the gate
+       stage, before the trunk's sizing sees their load, with data and scan pins tied low.
+     - the placed checks in CI (both modes pass with the spares in), sign-off's early run
+       (constrained and exceptions pass on the placed DEF), sign-off's constrained and clocks
+       checks, and the spare report, which names each flop's clone
+   * - P2
+     - The stages and checks find cells by master: scan stitching stops on flops on no chain,
+       the floorplan and scan checks count spare flops as unchained, the composition finds
+       unclassified cells, and the clock report counts spare flops as registers.
+     - high
+     - Every spare and tie carries the prefix ``spare_``, and each stage and check that counts
+       flops, gates or cells leaves that prefix to the spare report.
+     - the CI flow through placement and the own checks on the final netlist, all passing
+       with the spares in, and the spare report failing on its faulty copy
+       (``tests/cases/spare_faults.tcl``: one input untied, one cell moved into the keep-out)
+   * - P3
+     - Placed utilization is judged at 46% within 2 points. The derivative places at 47.5%, and
+       the spares add about 0.8 points, so the CI floorplan check would fail at every landing.
+     - medium
+     - The floorplan check judges the functional cells and macros, as it leaves out taps, and
+       prints the spare area and the utilization with it beside them.
+     - the floorplan check in CI: 47.58% on the functional cells and SRAMs at placement,
+       48.32% with the spares beside it (release 1.5: 47.52%)
+   * - P4
+     - A fix of the hold growth between window copies removes several hundred buffers, which
+       would fail a target of "within 1% of 43,797" on the plan's own success case.
+     - medium
+     - The functional count may be at most 1% above 43,797, less the hold buffers that a
+       traced fix removes, which are stated.
+     - ``make composition`` against release 1.5: 43,347 functional placed instances against
+       43,797, with 526 hold buffers fewer (3,080 against 3,606), and the 1,200 spares apart
+   * - P5
+     - After the stated moves, sites in the strips east of the last SRAMs lie up to 22.0 um
+       from a cluster.
+     - low
+     - Two clusters more, one in each strip at the last SRAM's mid-height, 50 in all.
+     - the spare report's largest distance from a core site to a cluster's centre: 20.01 um
+       at (76.68, 21.87) um, between four clusters of the grid, 0.01 um over the 20 um and
+       listed in signoff/pending; no site of the strips is the farthest

@@ -3,7 +3,7 @@ Integration notes
 
 The chip places eight copies of the parser, an ingress and an egress parser in each of its
 four pipes. The block at the size that the requirements plan, with six extractors and twelve
-SRAMs, is ``eumeces_prs_x6`` (release 1.5), and it is the main hand-off. The block with four
+SRAMs, is ``eumeces_prs_x6`` (release 1.6), and it is the main hand-off. The block with four
 extractors and ten SRAMs, ``eumeces_prs``, stays available (release 1.4, the layout of release
 1.2 with the ECO that the section "ECO 1" describes). Both have the same ports, registers,
 pins and budgets. Each copy takes the header window from the header FIFO, which abuts its
@@ -336,7 +336,7 @@ Derivative with six extractors
 ------------------------------
 
 ``eumeces_prs_x6`` is the same block with six extractors and twelve SRAMs, and release 1.3
-made it the main hand-off. Release 1.5 replaces release 1.3 for new integrations. Its
+made it the main hand-off. Release 1.6 replaces release 1.5 for new integrations. Its
 ports, registers, clocks, resets, scan ports and port budgets are those of ``eumeces_prs``,
 and so is everything above unless this section says otherwise.
 Its views carry its own name and are built into ``build/eumeces_prs_x6/views`` by ``make
@@ -347,8 +347,10 @@ TOP=eumeces_prs_x6 views``, so one chip library can hold both blocks:
 its chain file ``eumeces_prs_x6_chains.txt``, the parasitics ``eumeces_prs_x6_SS.spef``,
 ``_TT.spef`` and ``_FF.spef``, and the constraints ``eumeces_prs_x6_func_SS.sdc`` to
 ``eumeces_prs_x6_shift_FF.sdc``. Its peak-load IR map is ``doc/ir_map_x6.png`` and its bump
-assignment ``doc/bumps_x6.csv``. Figures here come from its recorded sign-off run of release
-1.5 (run record "Clock trunk"), which the release run of 1.5 repeated to the last digit, and from the flow's reports of the same build.
+assignment ``doc/bumps_x6.csv``, and its views also hold the spare map
+``eumeces_prs_x6_spares.csv``. Figures here come from its recorded sign-off run of release 1.6
+(run record "Spare cells"), which the release run of 1.6 repeated, and from the flow's reports
+of the same build.
 
 The block is 153.414 x 128.250 um, with a core of 151.254 x 126.090 um inset by 1.08 um. The
 keep-out spans 44.02 to 64.02 um across and 66.73 to 86.73 um up. Pins keep the released
@@ -392,34 +394,34 @@ level's edges, layers and pitches:
      - port registers' largest distance from the mean
    * - ``clk_core``
      - SS
-     - 264.9 ps
-     - 240.4 to 291.0 ps
-     - 23.1 ps
+     - 262.5 ps
+     - 237.3 to 289.3 ps
+     - 26.0 ps
    * - ``clk_core``
      - TT
-     - 196.9 ps
-     - 178.8 to 215.3 ps
-     - 16.6 ps
+     - 194.9 ps
+     - 176.1 to 214.0 ps
+     - 18.6 ps
    * - ``clk_core``
      - FF
-     - 159.3 ps
-     - 143.8 to 176.9 ps
-     - 13.6 ps
+     - 157.5 ps
+     - 141.6 to 172.4 ps
+     - 14.9 ps
    * - ``clk_reg``
      - SS
-     - 124.1 ps
-     - 118.1 to 129.9 ps
-     - 6.0 ps
+     - 125.4 ps
+     - 119.7 to 130.4 ps
+     - 5.7 ps
    * - ``clk_reg``
      - TT
-     - 87.8 ps
-     - 83.3 to 91.7 ps
-     - 4.4 ps
+     - 88.9 ps
+     - 86.0 to 93.1 ps
+     - 4.2 ps
    * - ``clk_reg``
      - FF
-     - 67.8 ps
-     - 64.3 to 70.8 ps
-     - 3.5 ps
+     - 68.7 ps
+     - 66.2 to 72.5 ps
+     - 3.8 ps
 
 Release 1.5 gives the derivative a clock trunk of its own (specification, section "Grid,
 clocks and scan"), which brings the mean insertion delay of ``clk_core`` from release 1.3's
@@ -431,10 +433,18 @@ column's registers, the header inputs' port registers among them, are clocked up
 ahead of the other registers by design, inside sign-off's window of 41.7 ps around the mean.
 ``clk_reg`` keeps the tree builder's tree.
 
+Release 1.6 adds 50 clusters of spare cells (specification, section "Spare cells") and aims
+the trunk's clones at their region's mean arrival. The mean insertion delay of ``clk_core``
+moves from 264.9 to 262.5 ps at SS and from 159.3 to 157.5 ps at FF, and the port arcs of the
+timing models move by about as much, which leaves a chip balanced to release 1.5 within its
+margins, but the new models should be taken. The LEF, pins and blockages are those of release
+1.5. The spares are tied off inside the block, the spare map is for the block's own later
+metal-only ECOs, and nothing in the chip connects to them.
+
 Its 41 chains hold 356 or 357 flops each on ``clk_core`` (chains 0 to 39) and 83 on
-``clk_reg`` (chain 40). In the release run of 1.5 the views check found the functional SS
-model within 0.82 ps of the block's own timing, and the shift models within 0.88, 1.26 and
-1.42 ps at SS, TT and FF.
+``clk_reg`` (chain 40); the 100 spare flops are on none. In the release run of 1.6 the views
+check found the functional SS model within 0.93 ps of the block's own timing, and the shift
+models within 0.75, 1.12 and 1.20 ps at SS, TT and FF.
 
 Power and drop
 ~~~~~~~~~~~~~~
@@ -457,8 +467,8 @@ current. What a rail leaves the chip is 21 mV less the block's drop at 1.25 time
      - ``eumeces_prs``, at the peak
      - at 1.25 times
    * - power of one block
-     - 81.6 mW
-     - 102.1 mW
+     - 81.0 mW
+     - 101.3 mW
      - 72.1 mW
      - 90.1 mW
    * - of it the SRAM estimate
@@ -467,27 +477,27 @@ current. What a rail leaves the chip is 21 mV less the block's drop at 1.25 time
      - 20.0 mW
      - 25.0 mW
    * - worst drop, VDD
-     - 11.85 mV (1.69%)
-     - 14.8 mV, leaving 6.2 mV
+     - 12.51 mV (1.79%)
+     - 15.6 mV, leaving 5.4 mV
      - 13.01 mV (1.86%)
      - 16.3 mV, leaving 4.7 mV
    * - worst drop, VSS
-     - 12.37 mV (1.77%)
+     - 12.40 mV (1.77%)
      - 15.5 mV, leaving 5.5 mV
      - 12.33 mV (1.76%)
      - 15.4 mV, leaving 5.6 mV
    * - eight copies
-     - 653 mW (192 mW SRAM estimate)
-     - 816 mW (240 mW)
+     - 648 mW (192 mW SRAM estimate)
+     - 810 mW (240 mW)
      - 577 mW (160 mW)
      - 721 mW (200 mW)
 
-The derivative leaves the chip more of the 21 mV than the four-extractor level, although it
-draws more. The plan had scaled release 1.2's drop by power and expected 18.4 mV at 1.25
-times, which would have left 2.6 mV. The measured worst VDD point lies at the north-east
-layout table (release 1.5: at layout table 5, north-east) instead of at the SRAM clock feeds
-west of the sense bump, where release 1.2 had it, and the worst VSS point at template 3's
-SRAM, as on the four-extractor level.
+The derivative leaves the chip more of the 21 mV on VDD than the four-extractor level, although
+it draws more, and about as much on VSS. The plan had scaled release 1.2's drop by power and
+expected 18.4 mV at 1.25 times, which would have left 2.6 mV. The measured worst VDD point lies
+at a region clock buffer at (74.4, 57.5) um, east of the sense bump (release 1.5: at layout
+table 5, north-east; release 1.2: at the SRAM clock feeds west of the sense bump), and the
+worst VSS point at template 3's SRAM, as on the four-extractor level.
 
 Sign-off reports an SRAM power (``macro_power_mw``) of 20.4 mW for release 1.2 and 24.5 mW for
 the derivative, and release 1.2's IR map gave the first in its title. The SRAM estimate is

@@ -730,12 +730,16 @@ outside every gate, and the regions of the rule, access and read gates) an ICG o
 cell whose enable and test enable are tied high, so that both paths cross the same cell at
 every corner. A region belongs to the tile that holds its buffer. A tap's pipeline gate drives
 its regions' buffers without a tree. The tree builder builds only the trees below the free
-gates, which delay the few registers that they clock directly to the regions' time. The tap
-gates, then the region buffers and then the clones (the last two twice) are sized so that
-the mean arrival of each one's registers at SS comes nearest 285 ps, within slews of 66 ps at
-their clock pins by placement. The tiles of the west column, which hold the header inputs'
-port registers, aim 35 ps earlier (250 ps), so that those registers are clocked near the
-flops' mean and the inputs' hold needs fewer buffers. Each SRAM keeps its buffer pair, a
+gates, which delay the few registers that they clock directly to the regions' time. Where a
+tile's free sinks are registers alone, with no region to meet, buffers after its free gate
+delay them to the aim. The tap gates and then the region buffers are sized so that the mean
+arrival of each one's registers at SS comes nearest 285 ps, within slews of 66 ps at their
+clock pins by placement. The tiles of the west column, which hold the header inputs' port
+registers, aim 35 ps earlier (250 ps), so that those registers are clocked near the flops'
+mean and the inputs' hold needs fewer buffers. From release 1.6 each clone then aims at the
+mean arrival that its region's registers have after the region buffer's sizing, so that the
+clones of adjacent rank gates in one region, between which the window's copies pass, arrive
+together. The region buffers and clones are sized twice. Each SRAM keeps its buffer pair, a
 BUFx8 beside a tap on that tap's input net and a BUFx16f at the SRAM's clock pin, which
 leads the flops' mean by 77 to 81 ps at SS.
 
@@ -747,29 +751,122 @@ leads the flops' mean by 77 to 81 ps at SS.
      - TT
      - FF
    * - mean insertion delay
-     - 264.9 ps
-     - 196.9 ps
-     - 159.3 ps
+     - 262.5 ps
+     - 194.9 ps
+     - 157.5 ps
    * - earliest to latest register
-     - 240.4 to 291.0 ps
-     - 178.8 to 215.3 ps
-     - 143.8 to 176.9 ps
+     - 237.3 to 289.3 ps
+     - 176.1 to 214.0 ps
+     - 141.6 to 172.4 ps
    * - port registers' largest distance from the mean
-     - 23.1 ps
-     - 16.6 ps
-     - 13.6 ps
+     - 26.0 ps
+     - 18.6 ps
+     - 14.9 ps
    * - taps
-     - 142.1 to 146.0 ps
-     - 108.0 to 110.6 ps
-     - 89.0 to 91.1 ps
+     - 141.8 to 146.0 ps
+     - 107.5 to 110.4 ps
+     - 88.4 to 90.6 ps
 
-The figures are the flow's clock report of the build of commit 8169b6b (release 1.3: 371.1 ps
-mean and 342.5 to 404.4 ps at SS). The earliest register is a rule register below a free
-gate, the latest a rank-7 window register below a pipeline gate's copy.
+The figures are the flow's clock report of the build of commit 47e8063, release 1.6
+(release 1.5: 264.9 ps mean and 240.4 to 291.0 ps at SS; release 1.3: 371.1 ps and 342.5 to
+404.4 ps). The earliest register is a window register of rank 0 in the west column, the
+latest a merge register below a pipeline gate's copy.
 
 The 14,354 flops hold 83 on ``clk_reg`` and 14,271 on ``clk_core``. With 40 core chains that is
 at most 357 flops a chain, under the 360 that keeps 10% of the limit of 400 spare, so the
 derivative keeps the released level's 41 chains and scan ports.
+
+Spare cells
+~~~~~~~~~~~
+
+Eight copies of the block go on every chip, so a logic fix found after tapeout must cost
+metal masks only. From release 1.6 the derivative carries 50 clusters of spare cells for
+such a fix (``flow/spares.tcl``). A cluster stands at the centre of each cell of an 8 x 6
+grid over the core, cells of 18.91 x 21.02 um, and one more in each strip between the last
+SRAM of the south and the north row and the core's east edge, at the SRAM's mid-height. Every
+core site outside the keep-out and the SRAMs then lies within 20 um (Manhattan) of a
+cluster, so a fix adds a few picoseconds of wire and no repeater. A cluster whose cells would
+fall on the keep-out, an SRAM or its halo moves to the nearest centre where all of them are
+clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - grid centre (um)
+     - placed at (um)
+     - reason
+   * - 2_3
+     - (48.3, 74.6)
+     - (42.4, 74.6)
+     - the keep-out
+   * - 6_0, 7_0
+     - (124.0, 11.6), (142.9, 11.6)
+     - 2.7 um north
+     - the halo of the south SRAMs
+   * - 6_5, 7_5
+     - (124.0, 116.7), (142.9, 116.7)
+     - 2.5 um south
+     - the halo of the north SRAMs
+   * - 8_0, 8_5
+     - east strips
+     - (149.8, 6.7), (149.8, 121.5)
+     - no grid cell reaches the strips
+
+Each cluster holds 22 cells and two tie cells in four rows, about 2.9 um long. The mix
+follows the functions of the final netlist that a logic fix takes most, in the small and
+middle drives that repair uses, all LVT, since a metal-only fix can't change the threshold
+later:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cells
+     - count
+   * - inverter
+     - INVx1, INVx2
+     - 3, 2
+   * - buffer
+     - BUFx2, BUFx4
+     - 3, 1
+   * - NAND2, NOR2
+     - NAND2x1, NOR2x1
+     - 3, 2
+   * - AOI22, OAI22
+     - AOI22x1, OAI22x1
+     - 2, 2
+   * - XNOR2, XOR2 (field compares)
+     - XNOR2x1, XOR2x1
+     - 1, 1
+   * - scan flop
+     - SDFHx1
+     - 2
+   * - tie low
+     - TIELOx1
+     - 2
+
+Every spare input is tied low by one of its cluster's two tie cells (at most 23 pins a tie,
+well within its capacitance limit), and every output is open, so no spare drives or loads a
+functional net. The flops' data, scan data and scan enable are tied low as well, but their
+clock pins hang on the nearest gate clone of ``clk_core`` in their tile of the trunk, since
+an unclocked register fails the placed checks and sign-off's constrained check. They are on
+no scan chain, and a fix can stitch one in by metal because its scan pins are tied, not
+removed. There is no spare clock gate: a new register takes an existing clone's clock by
+metal.
+
+The spares are placed after the first global placement, in the placement repair stage,
+ahead of the timing-driven placement, which takes them as fixed. From then on nothing moves,
+resizes or removes them: every spare is FIRM, and the logic cells and ties are dont_touch,
+while the flops stay free for the tree builder. Every spare and tie carries the prefix
+``spare_``, named by its cluster (``spare_3_3_7``, ``spare_3_3_tie_0``, nets
+``spare_3_3_low_0``), and scan stitching, the gate, tree and trunk stages, the floorplan,
+scan and enable checks, the composition and the clock report leave them to the spare report
+(``make TOP=eumeces_prs_x6 spare-report``). The placed-instance figure, the utilization and
+the composition count them apart from the functional cells.
+
+The spare map, ``eumeces_prs_x6_spares.csv`` beside the views, gives each spare's name, cell,
+cluster, place, tie net and clock net for the block's own later ECOs.
 
 Planned size and power
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -794,4 +891,6 @@ instances, 79.7 mW at its peak window with 24.0 mW of SRAM estimate, and worst d
 estimate. The worst VDD point lies at the north-east layout table, where the released level's
 lies at its SRAM clock buffers west of the sense bump. With its clock trunk, release 1.5
 (design commit 8169b6b) measured 43,797 placed instances, 81.6 mW at the peak window and
-11.85 and 12.37 mV of drop, 14.8 and 15.5 mV at 1.25 times.
+11.85 and 12.37 mV of drop, 14.8 and 15.5 mV at 1.25 times. With its spare cells, release
+1.6 (design commit 47e8063) measured 43,347 functional placed instances and 1,200 spares,
+81.0 mW at the peak window and 12.51 and 12.40 mV of drop, 15.6 and 15.5 mV at 1.25 times.

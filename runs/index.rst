@@ -543,6 +543,39 @@ runs are listed below the table.
      - 8,840
      - 43,797
 
+   * - :doc:`spare-cells` (runs 1 to 7, trial builds)
+     - bec0f76 to 47e8063 and trial settings
+     - final, flow's timing
+     - +62 to +96 (flow)
+     - 0
+     - not read for every run; +11.2 in run 5b (flow)
+     - 0
+     - 0 router violations
+     - 8,774 and 138 of spares (run 5b)
+     - 43,315 to 44,056, and 1,200 spares
+
+   * - :doc:`spare-cells`
+     - 47e8063
+     - sign-off PASS of the derivative with its spare cells, both modes, every corner
+     - +84.1 (SS)
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0 beyond stock rules
+     - 8,912 with the spares
+     - 43,347, and 1,200 spares
+
+   * - :doc:`spare-cells` (release run of 1.6)
+     - bbd21a5
+     - sign-off PASS of both levels and ECO 1 with the release bars
+     - +84.1 (SS, derivative)
+     - 0
+     - +5.4 (FF, derivative)
+     - 0
+     - 0 beyond stock rules
+     - 8,912 with the spares
+     - 43,347, and 1,200 spares
+
 .. toctree::
    :hidden:
 
@@ -571,3 +604,4 @@ runs are listed below the table.
    release-1.3
    eco1
    clock-trunk
+   spare-cells
