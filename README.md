@@ -4,14 +4,14 @@ Eumeces-PRS is the L2 to L4 header parser of one 800 Gb/s switch pipe, a flat bl
 ASAP7 kit clocked at 1.2 GHz. Every cycle it can take a 128-byte header window, find Ethernet,
 up to two VLAN tags, up to three MPLS labels, IPv4 or IPv6 and TCP or UDP, select one of 64
 profiles by 16 ternary rules, extract six user-defined 16-bit fields and pack a 384-bit lookup
-key, which leaves exactly 12 cycles later. One SRAM for each extractor holds its templates
-and six hold the key layouts, twelve in all, and a four-phase register port on a 200 MHz
-clock writes and reads them. At this size, `eumeces_prs_x6`, the block has 43,347 placed
-instances and 1,200 spare cells for later metal-only fixes on a die of 153.4 x 128.3 um. The design is described in the
-[specification](doc/spec.rst), its ports and registers in the
-[interface specification](doc/interface.rst), the review of the plan in the
-[design review](doc/design_review.rst), and the chip team's part in the
-[integration notes](doc/integration.rst).
+key, which leaves exactly 12 cycles later. One SRAM for each extractor holds its templates and
+six hold the key layouts, twelve in all, and a four-phase register port on a 200 MHz clock
+writes and reads them. At this size, `eumeces_prs_x6`, the block has 43,347 placed instances
+and 1,200 spare cells for later metal-only fixes on a die of 153.4 x 128.3 um. The design is
+described in the [specification](doc/spec.rst), its ports and registers in the [interface
+specification](doc/interface.rst), the review of the plan in the [design
+review](doc/design_review.rst), and the chip team's part in the [integration
+notes](doc/integration.rst).
 
 ![final layout of eumeces_prs_x6](doc/layout_x6.png)
 
@@ -35,16 +35,16 @@ hand-off, which the chip team already holds. Each level's package sets its extra
 **Release 1.6.** `eumeces_prs_x6` gets 50 clusters of spare cells, so that a logic fix after
 tapeout can be made in metal alone, and its trunk's clones aim at their region's mean arrival,
 which the trace of release 1.5's hold buffers found behind most of those between copies of the
-window ranks (run record "Spare cells", release notes [doc/release-1.6.rst](doc/release-1.6.rst)).
-The hold buffers fall from 3,606 to 3,080 and the peak power from 81.64 to 81.03 mW. From a clean
-checkout of commit bbd21a5, `make` and `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS
-for both levels and ECO 1, every figure equal to the recorded runs, and the views checks and
-the own checks passed on all three but for the derivative's spare report, which fails on its
-reach.
-Four of its targets are missed and stand in signoff/pending: the farthest core site lies
-20.01 um from a spare cluster against 20 um, the spread of the registers is 52.0 ps against
-40 ps, the header inputs take 669 hold buffers against 611, and the peak power is 81.03 mW
-against 80.46 mW. Release 1.6 replaces release 1.5 for new integrations.
+window ranks (run record "Spare cells", release notes
+[doc/release-1.6.rst](doc/release-1.6.rst)). The hold buffers fall from 3,606 to 3,080 and the
+peak power from 81.64 to 81.03 mW. From a clean checkout of commit bbd21a5, `make` and `make
+signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for both levels and ECO 1, every figure
+equal to the recorded runs, and the views checks and the own checks passed on all three but for
+the derivative's spare report, which fails on its reach. Four of its targets are missed and
+stand in signoff/pending: the farthest core site lies 20.01 um from a spare cluster against 20
+um, the spread of the registers is 52.0 ps against 40 ps, the header inputs take 669 hold
+buffers against 611, and the peak power is 81.03 mW against 80.46 mW. Release 1.6 replaces
+release 1.5 for new integrations.
 
 **Release 1.5.** `eumeces_prs_x6` gets a designed clock trunk in place of the tree builder's
 tree above the clock gates (run record "Clock trunk", release notes
