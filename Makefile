@@ -4,9 +4,17 @@ LEVELS := eumeces_prs eumeces_prs_x6
 
 # ECOs on a level's routed design, each with its own build folder and sign-off;
 # they follow the levels, and take only the goals of a routed design
-ECOS := eumeces_prs_eco1
+ECOS := eumeces_prs_eco1 eumeces_prs_x6_eco2
 ECO_LEVEL_eumeces_prs_eco1 := eumeces_prs
 ECO_SCRIPT_eumeces_prs_eco1 := eco/sram_clock_pins.tcl
+
+# an ECO that changes the function also has a patch of the RTL, the model and
+# the bench, which make applies to copies in its build folder
+ECO_LEVEL_eumeces_prs_x6_eco2 := eumeces_prs_x6
+# its final stage runs three sessions: the netlist edit, the routing of the
+# changed nets with every other net held, and the splice into the final DEF
+ECO_SCRIPT_eumeces_prs_x6_eco2 := eco/tpid_9100.tcl eco/eco_route.tcl eco/eco_final.tcl
+ECO_PATCH_eumeces_prs_x6_eco2 := eco/tpid_9100.patch
 ECO_GOALS := all signoff own-checks gds views views-check view-compare clock-report sram-paths composition power-split
 ECO_ONLY_GOALS := view-compare
 
@@ -38,6 +46,7 @@ ifneq ($(filter $(TOP),$(ECOS)),)
 ECO := $(TOP)
 override TOP := $(ECO_LEVEL_$(ECO))
 ECO_SCRIPT := $(ECO_SCRIPT_$(ECO))
+ECO_PATCH := $(ECO_PATCH_$(ECO))
 BUILD := build/$(ECO)
 LEVEL_BUILD := build/$(TOP)
 endif
@@ -52,9 +61,10 @@ KIT := $(FLOW_HOME)/platforms/asap7
 
 # each level has its own description of the design; both share the RTL apart
 # from the top and the package that sets the extractor and chain counts
-DESIGN_JSON := $(if $(filter eumeces_prs,$(TOP)),design.json,designs/$(TOP).json)
+DESIGN_JSON := $(if $(ECO_PATCH),designs/$(ECO).json,$(if $(filter eumeces_prs,$(TOP)),design.json,designs/$(TOP).json))
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 RTL_INCLUDES := $(wildcard rtl/*.svh)
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 LEVEL_PACKAGE := rtl/$(TOP)_level.sv
 LEVEL_SETTINGS := flow/levels/$(TOP).tcl
 SDC_FUNC := constraints/func.sdc
@@ -100,8 +110,27 @@ $(BUILD)/lib/%.lib: $(KIT)/lib/NLDM/%.lib scripts/liberty_without_power.tcl
 	@mkdir -p $(@D)
 	tclsh scripts/liberty_without_power.tcl $< $@
 
+# patched sources
+# the files that the patch names are copied from the checkout and patched in
+# the ECO's folder, which the ECO's description of the design lists
+PATCHED := $(BUILD)/patched
+PATCH_FILES := $(if $(ECO_PATCH),$(shell sed -n 's|^+++ b/||p' $(ECO_PATCH)))
+
+ifneq ($(ECO_PATCH),)
+$(PATCHED)/inputs.sha: $(ECO_PATCH) $(PATCH_FILES) FORCE
+	$(call stamp,$(filter-out FORCE,$^),true)
+
+$(addprefix $(PATCHED)/,$(PATCH_FILES)): $(PATCHED)/inputs.sha
+	rm -rf $(addprefix $(PATCHED)/,$(dir $(PATCH_FILES)))
+	for file in $(PATCH_FILES); do mkdir -p $(PATCHED)/$$(dirname $$file) && cp $$file $(PATCHED)/$$file; done
+	patch --quiet --forward --no-backup-if-mismatch -p1 -d $(PATCHED) < $(ECO_PATCH)
+endif
+
+.PHONY: patched
+patched: $(addprefix $(PATCHED)/,$(PATCH_FILES))
+
 # targets
-all: $(if $(ECO),,synth) $(lastword $(LAYOUT_STAGES)) gds views views-check clock-report
+all: $(if $(and $(ECO),$(if $(ECO_PATCH),,1)),,synth) $(lastword $(LAYOUT_STAGES)) gds views views-check clock-report
 
 synth: $(SYNTH_DIR)/netlist.v
 
@@ -114,7 +143,7 @@ early: $(PLACED_DEF) $(MACRO_LIBS)
 	$(call signoff_run,.early) --early $(PLACED_DEF)
 
 # the whole sign-off, from the routed layout of the default build folder
-signoff: $(LEVEL_DIR)/synth/netlist.v $(BUILD)/final/final.def $(BUILD)/final/final.gds $(MACRO_LIBS)
+signoff: $(if $(ECO_PATCH),$(SYNTH_DIR)/netlist.v,$(LEVEL_DIR)/synth/netlist.v) $(BUILD)/final/final.def $(BUILD)/final/final.gds $(MACRO_LIBS)
 	$(call signoff_run)
 	$(MAKE) --no-print-directory own-checks
 
