@@ -20,7 +20,10 @@ $(BUILD)/$(1)/inputs.sha: flow/settings.tcl $(LEVEL_SETTINGS) $(2) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^),$$(PNR) -version)
 
 $(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sha
-	$$(LAYOUT_ENV) $$(PNR) $(3) > $$(@D)/$(1).log 2>&1 || { tail -30 $$(@D)/$(1).log; exit 1; }
+	@rm -f $$(@D)/$(1).log
+	for script in $(3); do \
+	  $$(LAYOUT_ENV) $$(PNR) $$$$script >> $$(@D)/$(1).log 2>&1 || { tail -30 $$(@D)/$(1).log; exit 1; }; \
+	done
 	@grep -h "^$(1):\|^figure:\|^scan:\|^grid:\|^floorplan:" $$(@D)/$(1).log | head -60 || true
 
 $(BUILD)/$(1)/$(1).def: $(BUILD)/$(1)/$(1).odb

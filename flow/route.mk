@@ -18,11 +18,12 @@ $(eval $(call layout_stage,final,$(FINAL_INPUTS),flow/final.tcl))
 else
 # an ECO's script takes the final stage's place, on the level's routed
 # database, whose files the level's own make brings up to date
-ECO_INPUTS := $(ECO_SCRIPT) $(ROUTE_SETTINGS) $(LEVEL_BUILD)/final/final.odb $(LEVEL_BUILD)/final/final.spef
+ECO_INPUTS := $(ECO_SCRIPT) $(ROUTE_SETTINGS) $(LEVEL_BUILD)/final/final.odb $(LEVEL_BUILD)/final/final.spef \
+  $(if $(ECO_PATCH),$(LEVEL_BUILD)/final/final.def $(LEVEL_BUILD)/views/$(TOP)_spares.csv)
 $(eval $(call layout_stage,final,$(ECO_INPUTS),$(ECO_SCRIPT)))
 
 $(addprefix $(LEVEL_BUILD)/,final/final.odb final/final.spef final/final.def synth/netlist.v cts/chains.txt \
-  grid/bumps.csv): FORCE
+  grid/bumps.csv place_opt/place_opt.odb views/$(TOP)_spares.csv): FORCE
 	@$(MAKE) --no-print-directory TOP=$(TOP) $@
 endif
 
@@ -218,18 +219,26 @@ power-split: $(BUILD)/final/composition.txt flow/power_split.py
 # the spare report judges the final database against the placement stage's
 # spare list, and writes the spare map beside the views. a report that ends
 # in a verdict is kept, a failing one too, so that the map serves the views;
-# spare-report passes only on a verdict of PASS
+# spare-report passes only on a verdict of PASS. an ECO has no placement
+# stage, so its report reads the level's, with the level's spare map and the
+# ECO's list of the spares that it uses
 SPARE_REPORT := $(BUILD)/final/spare_report.txt
 SPARE_GUARD = test -n "$(SPARES)" || { echo "$(TOP) has no spare cells (spare_cells is empty)"; exit 1; }
+SPARE_ECO_INPUTS := $(if $(ECO),$(BUILD)/final/eco_spares.txt $(LEVEL_BUILD)/views/$(TOP)_spares.csv)
 
 $(SPARE_REPORT): flow/spare_report.tcl flow/settings.tcl flow/settings_route.tcl $(LEVEL_SETTINGS) \
-  $(BUILD)/final/final.odb $(BUILD)/place_opt/place_opt.odb $(CHAIN_ORDER)
+  $(BUILD)/final/final.odb $(LEVEL_DIR)/place_opt/place_opt.odb $(CHAIN_ORDER) $(SPARE_ECO_INPUTS)
 	@$(SPARE_GUARD)
 	SPARE_CHAINS=$(CHAIN_ORDER) $(LAYOUT_ENV) $(PNR) flow/spare_report.tcl > $(@D)/spare_report.log 2>&1; \
 	  grep -q "^verdict: " $@ 2>/dev/null || { tail -20 $(@D)/spare_report.log; echo "spare report: no verdict"; exit 1; }
 
 $(SPARE_MAP): $(SPARE_REPORT)
 	@test -f $@
+
+ifneq ($(ECO),)
+$(BUILD)/final/eco_spares.txt: $(BUILD)/final/final.odb
+	@test -f $@
+endif
 
 .PHONY: spare-report
 spare-report:

@@ -3,8 +3,15 @@ source flow/settings_route.tcl
 set stage [expr {[info exists ::env(SPARE_STAGE)] ? $::env(SPARE_STAGE) : "final"}]
 set stage_dir $build_dir/$stage
 set placed_stage place_opt
-set chain_file [expr {[info exists ::env(SPARE_CHAINS)] ? $::env(SPARE_CHAINS) : "$build_dir/cts/chains.txt"}]
+# an ECO's database is judged against its level's placement stage, chain
+# order, spare clocks and spare map, since an ECO has none of its own
+set level_dir [expr {[info exists ::env(LEVEL_BUILD_DIR)] ? $::env(LEVEL_BUILD_DIR) : $build_dir}]
+set eco [expr {$level_dir ne $build_dir}]
+set chain_file [expr {[info exists ::env(SPARE_CHAINS)] ? $::env(SPARE_CHAINS) : "$level_dir/cts/chains.txt"}]
 set map_path [expr {$stage eq "final" ? "$build_dir/views/${top}_spares.csv" : "$stage_dir/${top}_spares.csv"}]
+set stated_file $level_dir/clock_gates/spare_clocks.txt
+set level_map $level_dir/views/${top}_spares.csv
+set used_file $stage_dir/eco_spares.txt
 
 if {[llength $spare_cells] == 0} {
   puts "spare report: $top places no spare cells (its spare_cells setting is empty)"
@@ -42,7 +49,7 @@ proc check {item body} {
 
 # spare list of the placement stage
 set placed_list ""
-set placed_db $build_dir/$placed_stage/$placed_stage.odb
+set placed_db $level_dir/$placed_stage/$placed_stage.odb
 if {[file exists $placed_db]} {
   read_db $placed_db
   set placed_list [dict create]
@@ -104,6 +111,9 @@ proc overlaps {box other} {
 
 say "spares of $top at stage $stage, against stage $placed_stage"
 say "databases $stage_db and $placed_db[expr {$placed_list eq "" ? " (missing)" : ""}], chain order $chain_file"
+if {$eco} {
+  say "the level's spare map $level_map and spare clocks $stated_file, the ECO's used spares $used_file"
+}
 say ""
 
 # spares by cluster
@@ -124,6 +134,21 @@ foreach inst [$block getInsts] {
 }
 set flops [lmap inst $spares {expr {[[$inst getMaster] isSequential] ? $inst : [continue]}}]
 set ties [lmap inst $spares {expr {[[$inst getMaster] getName] eq $spare_tie_master ? $inst : [continue]}}]
+
+# used spares
+# on an ECO's database a spare whose output is on a net serves as logic; the
+# rules of an unused spare then hold for the others alone
+set used [dict create]
+if {$eco} {
+  foreach inst $spares {
+    if {$inst in $ties} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set used $inst [$iterm getNet]
+      }
+    }
+  }
+}
 
 # obstacles
 set halo [expr {round($macro_halo * $dbu)}]
@@ -200,13 +225,13 @@ foreach master [dict keys $mix] {
 }
 
 check "every spare is named for its cluster, and each of the [dict size $grid_centres] clusters holds the\
-  settings' mix ([tcl::mathop::+ {*}[dict values $mix]] cells with its ties)" {
+  settings' mix ([tcl::mathop::+ {*}[dict values $mix]] cells with its ties)[expr {$eco ? ", used or not" : ""}]" {
   set faults [lmap name $odd_names {string cat "$name names no cluster"}]
   set header [format "%-8s" cluster]
   foreach function $functions {
     append header [format " %6s" $function]
   }
-  say "$header  cells"
+  say "$header  cells[expr {$eco ? "  used" : ""}]"
   foreach cluster [lsort -dictionary [dict keys $grid_centres]] {
     set cells [expr {[dict exists $members $cluster] ? [dict get $members $cluster] : {}}]
     set by_function [dict create]
@@ -220,7 +245,11 @@ check "every spare is named for its cluster, and each of the [dict size $grid_ce
     foreach function $functions {
       append line [format " %6d" [expr {[dict exists $by_function $function] ? [dict get $by_function $function] : 0}]]
     }
-    say "$line  [llength $cells]"
+    if {$eco} {
+      say [format "%s  %-5d  %d" $line [llength $cells] [llength [lmap inst $cells {expr {[dict exists $used $inst] ? $inst : [continue]}}]]]
+    } else {
+      say "$line  [llength $cells]"
+    }
     foreach master [lsort -unique [concat [dict keys $mix] [dict keys $by_master]]] {
       set want [expr {[dict exists $mix $master] ? [dict get $mix $master] : 0}]
       set have [expr {[dict exists $by_master $master] ? [dict get $by_master $master] : 0}]
@@ -235,7 +264,7 @@ check "every spare is named for its cluster, and each of the [dict size $grid_ce
     }
   }
   say "[llength $spares] spares in [dict size $members] clusters: [expr {[llength $spares] - [llength $ties]}]\
-    cells, of which [llength $flops] flops, and [llength $ties] ties"
+    cells, of which [llength $flops] flops, and [llength $ties] ties[expr {$eco ? "; [dict size $used] cells used" : ""}]"
   set faults
 }
 
@@ -308,11 +337,11 @@ foreach inst $ties {
   }
 }
 
-check "every spare input tied low to its own cluster's tie net, but the flops' $spare_clock_pin" {
+check "every [expr {$eco ? "unused " : ""}]spare input tied low to its own cluster's tie net, but the flops' $spare_clock_pin" {
   set faults $tie_faults
   set tied 0
   foreach inst $spares {
-    if {$inst in $ties || ![dict exists $cluster_of $inst]} continue
+    if {$inst in $ties || ![dict exists $cluster_of $inst] || [dict exists $used $inst]} continue
     set cluster [dict get $cluster_of $inst]
     set sequential [[$inst getMaster] isSequential]
     foreach iterm [$inst getITerms] {
@@ -342,22 +371,140 @@ check "every spare input tied low to its own cluster's tie net, but the flops' $
   set faults
 }
 
-check "every spare output open, but each tie cell's own net" {
-  set faults {}
-  set open 0
-  foreach inst $spares {
-    if {$inst in $ties} continue
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      if {[$iterm getNet] ne "NULL"} {
-        lappend faults "[$inst getName]/[[$iterm getMTerm] getName] drives [net_name $iterm]"
-      } else {
-        incr open
+if {!$eco} {
+  check "every spare output open, but each tie cell's own net" {
+    set faults {}
+    set open 0
+    foreach inst $spares {
+      if {$inst in $ties} continue
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        if {[$iterm getNet] ne "NULL"} {
+          lappend faults "[$inst getName]/[[$iterm getMTerm] getName] drives [net_name $iterm]"
+        } else {
+          incr open
+        }
       }
     }
+    say "$open outputs open"
+    set faults
   }
-  say "$open outputs open"
-  set faults
+}
+
+# used spares against the ECO's list
+# a line names a spare, its master, its output net and its input nets in the
+# master's pin order, a pin pair tied together naming one net twice; names
+# keep their escapes, so lines are split at spaces, not read as lists
+proc input_pins {inst} {
+  set pins {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    set iterm [$inst findITerm [$mterm getName]]
+    if {[$iterm isInputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc used_fields {inst} {
+  set inputs [lmap iterm [input_pins $inst] {
+    expr {[$iterm getNet] eq "NULL" ? "(open)" : [[$iterm getNet] getName]}
+  }]
+  list [[$inst getMaster] getName] [[dict get $::used $inst] getName] {*}$inputs
+}
+
+if {$eco} {
+  check "every used spare stated in [file tail $used_file] with its master, output net and input nets, and\
+    every stated spare used" {
+    if {![file exists $used_file]} {
+      error "no list of used spares $used_file"
+    }
+    set stream [open $used_file]
+    set lines [split [read $stream] \n]
+    close $stream
+    set stated_use [dict create]
+    set faults {}
+    set number 0
+    foreach line $lines {
+      incr number
+      set line [string trim $line]
+      if {$line eq "" || [string match #* $line]} continue
+      set fields [regexp -all -inline {\S+} $line]
+      if {[llength $fields] < 3} {
+        error "unparsed line $number of $used_file: $line"
+      }
+      if {[dict exists $stated_use [lindex $fields 0]]} {
+        lappend faults "[lindex $fields 0] is stated twice"
+      }
+      dict set stated_use [lindex $fields 0] [lrange $fields 1 end]
+    }
+
+    say [format "%-14s %-8s %-22s %s" spare cluster cell "output, inputs in pin order"]
+    foreach pair [lsort -dictionary -index 0 [lmap inst [dict keys $used] {list [$inst getName] $inst}]] {
+      lassign $pair name inst
+      set fields [used_fields $inst]
+      set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      set pins [list "[[$output getMTerm] getName]=[lindex $fields 1]"]
+      foreach iterm [input_pins $inst] net [lrange $fields 2 end] {
+        lappend pins "[[$iterm getMTerm] getName]=$net"
+      }
+      set cluster [expr {[dict exists $cluster_of $inst] ? [dict get $cluster_of $inst] : "-"}]
+      say [format "%-14s %-8s %-22s %s" $name $cluster [lindex $fields 0] [join $pins " "]]
+      if {![dict exists $stated_use $name]} {
+        lappend faults "$name ([lindex $fields 0]) drives [lindex $fields 1] but is not stated"
+      } elseif {[join [dict get $stated_use $name] " "] ne [join $fields " "]} {
+        lappend faults "$name is [join $fields " "] in the database, stated as [join [dict get $stated_use $name] " "]"
+      }
+    }
+    dict for {name fields} $stated_use {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || $inst ni $spares} {
+        lappend faults "$name is stated but is no spare of the database"
+      } elseif {![dict exists $used $inst]} {
+        lappend faults "$name is stated but its output is open"
+      }
+    }
+    say "[dict size $used] spares used, [dict size $stated_use] stated in $used_file"
+    set faults
+  }
+
+  # a used flop that stays out of the scan chains keeps its scan pins tied
+  set held_scan_pins {SE SI}
+  check "every used spare off the tie nets (but a used flop's [join $held_scan_pins " and "] on its own\
+    cluster's), every input on a driven net, and its output net driven by it alone" {
+    set faults {}
+    set held 0
+    foreach inst [dict keys $used] {
+      set name [$inst getName]
+      set cluster [expr {[dict exists $cluster_of $inst] ? [dict get $cluster_of $inst] : "-"}]
+      set sequential [[$inst getMaster] isSequential]
+      foreach iterm [input_pins $inst] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          lappend faults "$name/$pin is open"
+        } elseif {[regexp {^spare_(\d+_\d+)_low_\d+$} [$net getName] -> tie_cluster]} {
+          if {$sequential && $pin in $held_scan_pins && $tie_cluster eq $cluster} {
+            incr held
+          } else {
+            lappend faults "$name/$pin is still on tie net [$net getName]"
+          }
+        } elseif {[driver_of $net] eq "NULL"
+            && [llength [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "INPUT" ? $bterm : [continue]}}]] == 0} {
+          lappend faults "$name/$pin is on [$net getName], which nothing drives"
+        }
+      }
+      set net [dict get $used $inst]
+      set drivers [llength [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]]
+      incr drivers [llength [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "INPUT" ? $bterm : [continue]}}]]
+      if {$drivers != 1} {
+        lappend faults "$name drives [$net getName], which has $drivers drivers"
+      }
+    }
+    say "[dict size $used] used spares, [expr {[llength $spares] - [llength $ties] - [dict size $used]}] unused\
+      with their outputs open; $held scan pins of used flops left tied"
+    set faults
+  }
 }
 
 # clones by tile of the trunk's grid
@@ -373,7 +520,6 @@ set flop_clocks [dict create]
 # there; clones move a little in later legalization, so the tile is shown
 # here, and the clone must be the one stated
 set stated [dict create]
-set stated_file $build_dir/clock_gates/spare_clocks.txt
 if {[file exists $stated_file]} {
   set file [open $stated_file]
   # names keep their escapes, so the lines are split, not read as lists
@@ -384,13 +530,14 @@ if {[file exists $stated_file]} {
   close $file
 }
 
-check "every spare flop's $spare_clock_pin on the gate clone of $spare_clock that the gate stage stated for its tile of the trunk's $tile_columns x $tile_rows grid" {
+check "every [expr {$eco ? "unused " : ""}]spare flop's $spare_clock_pin on the gate clone of $spare_clock that the gate stage stated for its tile of the trunk's $tile_columns x $tile_rows grid" {
   set faults {}
   if {[dict size $stated] == 0} {
     lappend faults "no clones stated in $stated_file"
   }
   say [format "%-14s %-8s %-18s %-44s %-8s %s" flop tile "clock net" clone "tile" "distance"]
   foreach inst $flops {
+    if {[dict exists $used $inst]} continue
     set tile [tile_of {*}[centre $inst]]
     set iterm [$inst findITerm $spare_clock_pin]
     set net [$iterm getNet]
@@ -457,9 +604,10 @@ check "no spare in the keep-out, on an SRAM or on its halo of $macro_halo um" {
   set faults
 }
 
-check "no spare flop in a scan chain: SI tied, QN open and no spare in $chain_file" {
+check "no spare flop in a scan chain: [expr {$eco ? "unused flops' " : ""}]SI tied, QN open and no spare in $chain_file" {
   set faults {}
   foreach inst $flops {
+    if {[dict exists $used $inst]} continue
     set scan_in [$inst findITerm SI]
     set output [$inst findITerm QN]
     if {$scan_in eq "NULL" || ![string match spare_*_low_* [net_name $scan_in]]} {
@@ -650,19 +798,85 @@ check "spares [join $share_band " to "]% of the functional placed instances" {
   set faults
 }
 
-check "every cluster holds every spare function of the settings ([join $functions {, }])" {
-  set faults {}
-  foreach cluster [lsort -dictionary [dict keys $grid_centres]] {
-    set held [lmap inst [expr {[dict exists $members $cluster] ? [dict get $members $cluster] : {}}] {
-      function_of [[$inst getMaster] getName]
-    }]
-    foreach function $functions {
-      if {$function ni $held} {
-        lappend faults "cluster $cluster holds no $function"
+if {!$eco} {
+  check "every cluster holds every spare function of the settings ([join $functions {, }])" {
+    set faults {}
+    foreach cluster [lsort -dictionary [dict keys $grid_centres]] {
+      set held [lmap inst [expr {[dict exists $members $cluster] ? [dict get $members $cluster] : {}}] {
+        function_of [[$inst getMaster] getName]
+      }]
+      foreach function $functions {
+        if {$function ni $held} {
+          lappend faults "cluster $cluster holds no $function"
+        }
       }
     }
+    set faults
   }
-  set faults
+}
+
+# what an ECO leaves for the next one
+# the unused copies of each spare master by cluster, each cluster's masters
+# with none left, and the reach of each master from the clusters that still
+# hold one, on the sites of the reach item; listed, not judged
+set spare_masters [lmap master [dict keys $mix] {expr {$master eq $spare_tie_master ? [continue] : $master}}]
+if {$eco} {
+  check "used-up functions of each cluster, the masters of which no unused copy is left there (listed)" {
+    set unused_copies [dict create]
+    set used_up 0
+    foreach cluster [lsort -dictionary [dict keys $members]] {
+      set counts [dict create]
+      set taken [dict create]
+      foreach master $spare_masters {
+        dict set counts $master 0
+      }
+      foreach inst [dict get $members $cluster] {
+        set master [[$inst getMaster] getName]
+        if {$master eq $spare_tie_master} continue
+        if {[dict exists $used $inst]} {
+          dict incr taken $master
+        } else {
+          dict incr counts $master
+        }
+      }
+      dict set unused_copies $cluster $counts
+      if {[dict size $taken] == 0} continue
+      set none_left [lmap master $spare_masters {expr {[dict get $counts $master] ? [continue] : $master}}]
+      if {[llength $none_left]} {
+        incr used_up
+      }
+      say "cluster $cluster: used [join [lmap {master count} $taken {string cat "$master $count"}] ", "];\
+        used up: [expr {[llength $none_left] ? [join $none_left ", "] : "none"}]"
+    }
+    set with_used [llength [lsort -unique [lmap inst [dict keys $used] {
+      expr {[dict exists $cluster_of $inst] ? [dict get $cluster_of $inst] : [continue]}
+    }]]]
+    say "used spares in $with_used of [dict size $members] clusters, a function used up in $used_up"
+    list
+  }
+
+  check "reach of each spare function: farthest core site from a cluster that still holds an unused copy (listed)" {
+    if {![info exists points] || [llength $points] == 0} {
+      error "no sites sampled by the reach item"
+    }
+    say [format "%-22s %-9s %-9s %s" cell clusters reach "farthest site, nearest cluster with a copy"]
+    foreach master $spare_masters {
+      set centres {}
+      dict for {cluster counts} $unused_copies {
+        if {[dict get $counts $master] > 0 && [dict exists $places $cluster]} {
+          lappend centres $cluster {*}[lrange [dict get $places $cluster] 0 1]
+        }
+      }
+      if {[llength $centres] == 0} {
+        say [format "%-22s %-9d none left" $master 0]
+        continue
+      }
+      lassign [farthest $points $centres] worst x y cluster
+      say [format "%-22s %-9d %5.2f um  (%.2f, %.2f) um, cluster %s" $master [expr {[llength $centres] / 3}] \
+        [um $worst] [um $x] [um $y] $cluster]
+    }
+    list
+  }
 }
 
 # spare list of this stage
@@ -672,7 +886,7 @@ foreach inst $spares {
     [$inst getOrient] [$inst getPlacementStatus]]
 }
 
-check "spare list of stage $placed_stage (name, master, location, orientation, status) identical in stage $stage" {
+check "spare list of [expr {$eco ? "the level's " : ""}]stage $placed_stage (name, master, location, orientation, status) identical in stage $stage" {
   if {$placed_list eq ""} {
     error "no database $placed_db"
   }
@@ -699,7 +913,7 @@ check "spare list of stage $placed_stage (name, master, location, orientation, s
     if {[$inst getPlacementStatus] ne "FIRM"} {
       incr unfixed
     }
-    if {![[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} {
+    if {![[$inst getMaster] isSequential] && ![$inst isDoNotTouch] && ![dict exists $used $inst]} {
       incr touchable
     }
   }
@@ -707,31 +921,106 @@ check "spare list of stage $placed_stage (name, master, location, orientation, s
     lappend faults "$unfixed spares are not FIRM"
   }
   if {$touchable} {
-    lappend faults "$touchable logic spares or ties are not dont_touch"
+    lappend faults "$touchable [expr {$eco ? "unused " : ""}]logic spares or ties are not dont_touch"
   }
-  say "[dict size $placed_list] spares in $placed_stage, [dict size $stage_list] in $stage;\
-    every spare FIRM, logic and ties dont_touch: [expr {$unfixed + $touchable == 0 ? "yes" : "no"}]"
+  if {$eco} {
+    set kept [llength [lmap inst [dict keys $used] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]]
+    say "[dict size $placed_list] spares in $placed_stage, [dict size $stage_list] in $stage;\
+      every spare FIRM, unused logic and ties dont_touch: [expr {$unfixed + $touchable == 0 ? "yes" : "no"}];\
+      $kept of [dict size $used] used spares dont_touch"
+  } else {
+    say "[dict size $placed_list] spares in $placed_stage, [dict size $stage_list] in $stage;\
+      every spare FIRM, logic and ties dont_touch: [expr {$unfixed + $touchable == 0 ? "yes" : "no"}]"
+  }
   set faults
+}
+
+# a row of the spare map: name, cell, cluster, centre, tie nets and the
+# clock net of a flop, as its check found it or, for a used flop, its own
+proc map_row {inst} {
+  global cluster_of flop_clocks used spare_clock_pin
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [net_name $iterm]
+    if {[string match spare_*_low_* $net] && $net ni $nets} {
+      lappend nets $net
+    }
+  }
+  set clock [expr {[dict exists $flop_clocks $inst] ? [dict get $flop_clocks $inst] : ""}]
+  if {[dict exists $used $inst] && [[$inst getMaster] isSequential]} {
+    set clock [net_name [$inst findITerm $spare_clock_pin]]
+  }
+  lassign [centre $inst] x y
+  list [$inst getName] [[$inst getMaster] getName] \
+    [expr {[dict exists $cluster_of $inst] ? [dict get $cluster_of $inst] : ""}] [format %.3f [um $x]] \
+    [format %.3f [um $y]] [join [lsort $nets] " "] $clock
+}
+
+set map_header "name,cell,cluster,x_um,y_um,tie_net,clock_net"
+if {$eco} {
+  check "every spare as in the level's spare map [file tail $level_map] (cell, cluster, place; an unused one\
+    with its tie and clock nets)" {
+    if {![file exists $level_map]} {
+      error "no spare map $level_map"
+    }
+    set stream [open $level_map]
+    set lines [split [string trimright [read $stream] \n] \n]
+    close $stream
+    if {[lindex $lines 0] ne $map_header} {
+      error "$level_map begins with [lindex $lines 0], not $map_header"
+    }
+    set level_rows [dict create]
+    foreach line [lrange $lines 1 end] {
+      set fields [split $line ,]
+      if {[llength $fields] != 7} {
+        error "unparsed line in $level_map: $line"
+      }
+      dict set level_rows [lindex $fields 0] $fields
+    }
+    set faults {}
+    set names {}
+    foreach inst $spares {
+      set row [map_row $inst]
+      set name [lindex $row 0]
+      lappend names $name
+      if {![dict exists $level_rows $name]} {
+        lappend faults "$name is not in the level's spare map"
+        continue
+      }
+      set compared [expr {[dict exists $used $inst] ? 5 : 7}]
+      set level_row [dict get $level_rows $name]
+      foreach column [lrange [split $map_header ,] 1 $compared-1] here [lrange $row 1 $compared-1] \
+          there [lrange $level_row 1 $compared-1] {
+        if {$here ne $there} {
+          lappend faults "$name: $column \"$here\" here, \"$there\" in the level's spare map"
+        }
+      }
+    }
+    foreach name [dict keys $level_rows] {
+      if {$name ni $names} {
+        lappend faults "$name of the level's spare map is missing"
+      }
+    }
+    say "[dict size $level_rows] rows of $level_map, [llength $spares] spares here"
+    set faults
+  }
 }
 
 # spare map
 check "spare map [file tail $map_path] written" {
   file mkdir [file dirname $map_path]
   set stream [open $map_path w]
-  puts $stream "name,cell,cluster,x_um,y_um,tie_net,clock_net"
+  # an ECO's map also names each spare's use, and a used one's nets
+  puts $stream [expr {$eco ? "$map_header,use,output_net,input_nets" : $map_header}]
   foreach pair [lsort -dictionary -index 0 [lmap inst $spares {list [$inst getName] $inst}]] {
     set inst [lindex $pair 1]
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [net_name $iterm]
-      if {[string match spare_*_low_* $net] && $net ni $nets} {
-        lappend nets $net
-      }
+    set row [map_row $inst]
+    if {$eco && [dict exists $used $inst]} {
+      lappend row used {*}[lrange [used_fields $inst] 1 1] [join [lrange [used_fields $inst] 2 end] " "]
+    } elseif {$eco} {
+      lappend row spare "" ""
     }
-    lassign [centre $inst] x y
-    puts $stream [format "%s,%s,%s,%.3f,%.3f,%s,%s" [$inst getName] [[$inst getMaster] getName] \
-      [expr {[dict exists $cluster_of $inst] ? [dict get $cluster_of $inst] : ""}] [um $x] [um $y] \
-      [join [lsort $nets] " "] [expr {[dict exists $flop_clocks $inst] ? [dict get $flop_clocks $inst] : ""}]]
+    puts $stream [join $row ,]
   }
   close $stream
   say "[llength $spares] rows in $map_path (cell centres)"
