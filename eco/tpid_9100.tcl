@@ -623,8 +623,8 @@ foreach net [$block getNets] {
 }
 
 # a tapped net routes from its driver to the spares alone. its old shapes are
-# held under another name, less those over the driver pin, where the branch
-# starts
+# held under another name, those over the driver pin too, so that the branch
+# keeps its spacing from every one of them
 set file [open $stage_dir/eco_tapped.txt w]
 foreach net $tapped {
   set driver ""
@@ -638,26 +638,20 @@ foreach net $tapped {
   if {$driver eq ""} {
     error "eco: tapped net [$net getName] has no driver"
   }
-  set pin_box [$driver getBBox]
   set held_net [odb::dbNet_create $block "[$net getName]_held"]
   set swire [odb::dbSWire_create $held_net ROUTED]
-  set kept 0
   foreach item [dict get $tapped_shapes $net] {
     lassign $item kind object point box
     lassign $box x0 y0 x1 y1
-    if {$x0 <= [$pin_box xMax] && $x1 >= [$pin_box xMin] && $y0 <= [$pin_box yMax] && $y1 >= [$pin_box yMin]} {
-      continue
-    }
     if {$kind eq "via"} {
       odb::dbSBox_create $swire $object {*}$point NONE
     } else {
       odb::dbSBox_create $swire $object $x0 $y0 $x1 $y1 NONE
     }
-    incr kept
   }
   $held_net setSpecial
   puts $file [$net getName]
-  puts "eco: [$net getName] routes a branch from [pin_name $driver], $kept of\
+  puts "eco: [$net getName] routes a branch from [pin_name $driver],\
     [llength [dict get $tapped_shapes $net]] old shapes held"
 }
 close $file
