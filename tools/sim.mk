@@ -67,7 +67,7 @@ scan-check: $(CELL_MODELS) $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_INVERSIONS)
 ENABLE_NETLIST ?=
 ENABLE_RUNS := $(shell python3 -c 'import json; print(" ".join(arg.split("=")[1] for arg in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 ENABLE_DIR = $(CHECKS_DIR)/enable_$(if $(ENABLE_NETLIST),$(basename $(notdir $(ENABLE_NETLIST))),rtl)
-ENABLE_SOURCES = $(if $(ENABLE_NETLIST),$(ENABLE_NETLIST) $(LEVEL_PACKAGE),$(RTL)) model/prs_model_pkg.sv tb/eumeces_prs_tb.sv tb/prs_enable_tb.sv
+ENABLE_SOURCES = $(if $(ENABLE_NETLIST),$(ENABLE_NETLIST) $(LEVEL_PACKAGE),$(RTL)) $(BENCH_FILES) tb/prs_enable_tb.sv
 ENABLE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 
 .PHONY: enable-check
@@ -82,3 +82,46 @@ enable-check: $(CELL_MODELS) $(ENABLE_NETLIST)
 	    failed=1; echo "enable check: $$run failed (exit $$status), see $$log"; \
 	  else grep -h "enables of" $$log; fi; \
 	done; test $$failed -eq 0
+
+# sign-off bench on a netlist
+# the netlist is taken as it stands, so that a bench run never starts a layout
+# build. give BENCH_DIR for other sources, or their logs replace the design's
+BENCH_NETLIST ?= $(BUILD)/final/final.v
+BENCH_SOURCES ?= $(BENCH_FILES)
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(arg.replace(" ", ",") for arg in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
+BENCH_DIR ?= $(CHECKS_DIR)/bench_$(subst /,_,$(patsubst build/%,%,$(basename $(BENCH_NETLIST))))
+
+.PHONY: bench-netlist
+bench-netlist: $(CELL_MODELS) $(BENCH_SOURCES)
+	@test -f $(BENCH_NETLIST) || { echo "bench netlist: no $(BENCH_NETLIST)"; exit 1; }
+	@test -n "$(BENCH_RUNS)" || { echo "bench netlist: no bench runs in $(DESIGN_JSON)"; exit 1; }
+	@mkdir -p $(BENCH_DIR)
+	@rm -f $(BENCH_DIR)/*.log
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/$$(echo $$run | tr -d +).log; \
+	  $(SIM_CHECK) $(BENCH_NETLIST) $(LEVEL_PACKAGE) $(BENCH_SOURCES) --top $(BENCH_TOP) \
+	    $$(echo $$run | tr , ' ') +period_ns=$(ENABLE_PERIOD) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] || [ "$$(tail -1 $$log)" != "BENCH PASS" ] || grep -q "BENCH FAIL" $$log; then \
+	    failed=1; echo "bench netlist: $$run failed (exit $$status), see $$log"; tail -3 $$log; \
+	  else echo "bench netlist: $$run: BENCH PASS"; fi; \
+	done; test $$failed -eq 0
+
+# reference model on hand-worked cases
+# stacks.txt reads the configuration word of four extractors, so it always
+# runs with the package of the four-extractor level
+DESIGN_MODEL := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["model"])')
+CASES ?= tests/cases/stacks.txt
+CASES_MODEL ?= $(DESIGN_MODEL)
+CASES_LEVEL ?= $(if $(filter tests/cases/stacks.txt,$(CASES)),rtl/eumeces_prs_level.sv,$(LEVEL_PACKAGE))
+CASES_LOG ?= $(CHECKS_DIR)/cases_$(basename $(notdir $(CASES)))$(if $(filter-out $(DESIGN_MODEL),$(CASES_MODEL)),_$(subst /,_,$(basename $(CASES_MODEL)))).log
+
+.PHONY: model-cases
+model-cases: $(CASES) $(CASES_MODEL) $(CASES_LEVEL)
+	@mkdir -p $(dir $(CASES_LOG))
+	@timeout $(CHECK_TIMEOUT) $(SIM) sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps \
+	  $(CASES_LEVEL) $(CASES_MODEL) tb/prs_model_selftest.sv --top prs_model_selftest +cases=$(CASES) \
+	  > $(CASES_LOG) 2>&1; status=$$?; grep "^FAIL\|^line\|passed, [0-9]* failed" $(CASES_LOG); \
+	  if [ $$status -ne 0 ]; then echo "model cases: failed with exit $$status, see $(CASES_LOG)"; exit 1; fi; \
+	  grep -q "^[0-9]* passed, 0 failed" $(CASES_LOG) || { echo "model cases: no clean summary in $(CASES_LOG)"; exit 1; }
