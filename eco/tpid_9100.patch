@@ -23,8 +23,20 @@
            return;
 --- a/tb/eumeces_prs_tb.sv
 +++ b/tb/eumeces_prs_tb.sv
-@@ -565,14 +565,22 @@
+@@ -560,19 +560,33 @@
+ 
+     function bit [15:0] other_ethertype();
+       bit [15:0] value;
+-      case ($urandom_range(3))
++      case ($urandom_range(4))
+         0: value = 16'h0806;
          1: value = 16'h88CC;
++        // one bit away from a tpid, so that a tag compare that skips a bit is seen
++        2: begin
++          value = tpid() ^ 16'(1 << $urandom_range(15));
++          while (value == 16'h8100 || value == 16'h9100)
++            value = tpid() ^ 16'(1 << $urandom_range(15));
++        end
          default: begin
            value = 16'($urandom);
 -          while (value == 16'h8100 || value == 16'h88A8 || value == 16'h8847 || value == 16'h8848 ||
@@ -48,7 +60,7 @@
      function int other_nibble();
        int value;
        value = $urandom_range(15);
-@@ -638,7 +646,7 @@
+@@ -638,7 +652,7 @@
        built_l4 = ABSENT;
        at = 12;
        for (int tag = 0; tag < stack.tags; tag++) begin
