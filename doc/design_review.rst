@@ -11,8 +11,8 @@ six extractors (``eumeces_prs_x6``) was planned with findings D1 to D4, and its 
 specification was then reviewed from the requirements and the specification alone, before any
 layout of the derivative, which added cases X1 to X5. The clock trunk of the derivative
 (release 1.5) was reviewed from the requirements, the plan and the project's records, which
-added cases T1 to T5, and its spare cells (release 1.6) the same way, which added cases P1 to
-P5. Every fault below
+added cases T1 to T5, its spare cells (release 1.6) the same way, which added cases P1 to
+P5, and ECO 2 (release 1.7) the same way, which added cases E1 to E5. Every fault below
 changed the plan, and each names the bench run (``+test=NAME`` of the top-level testbench),
 check or flow run that covers it.
 
@@ -331,3 +331,76 @@ check or flow run that covers it.
      - the spare report's largest distance from a core site to a cluster's centre: 20.01 um
        at (76.68, 21.87) um, between four clusters of the grid, 0.01 um over the 20 um and
        listed in signoff/pending; no site of the strips is the farthest
+
+ECO 2 of the derivative
+-----------------------
+
+ECO 2 (``eumeces_prs_x6_eco2``, release 1.7) makes the derivative take 0x9100 as a VLAN TPID
+by wiring spare cells into release 1.6's routed database. It was reviewed from the
+requirements, the plan and the project's records, with tagged traffic, the router's behaviour
+on a routed database, the frozen check, the testbench's stimulus and the spare report worked
+through it. Each fault below changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Bytes 12 to 17 enter the west edge at about y 86 to 89 um. A cluster has 9 cells that
+       serve as two-input gates, so a patch of 17 inputs at each place (16 field bits and the
+       old compare) takes at least 15 of them, four clusters for both places, and two of those
+       (1_3 and 1_4) lie 33 to 37 um away. The wire, up to twice 37 um and the hops between
+       clusters, falls in the cone of release 1.0's worst setup path (``length[3]`` to
+       ``label_bottom_1``), and no repair is possible afterwards.
+     - high
+     - Each place's patch is designed on release 1.6's netlist before the script, assigned
+       to named clusters, counted against their real mix and timed with the real wire. Terms
+       that already hold the 15 bits shared with 0x8100 are reused first. A second attempt
+       would move the 0x9100 compare into the input cycle on spare flops.
+     - the timing of the changed cone at global route with the patch in, and sign-off's
+       setup at SS
+   * - E2
+     - The ECO's nets cross the west column, where the header nets and the trunk's west
+       branches run. The router moves neighbouring wires and the clock trunk even when they
+       are fixed and dont_touch, so held masks change, and a moved trunk wire breaks hold,
+       with +5.4 ps at FF and no repair possible.
+     - high
+     - The ECO's nets are routed in a scratch session from release 1.6's DEF, in which every
+       unchanged net is special with its shapes, and only their wiring is spliced into the
+       patched DEF. The trunk's wires and the held layers are then compared with release 1.6.
+     - sign-off's frozen check (``layers`` and ``clock_tree``), a comparison of the trunk's
+       wires with release 1.6, and sign-off's hold at FF
+   * - E3
+     - The plan named under ``layers`` the layers that the ECO changes, but the frozen check
+       holds the layers it names unchanged. The first spare input cut from its tie changes
+       M1, M2 and vias, so the check would fail at the first edit and guard none of the masks
+       that must stay.
+     - medium
+     - ``layers`` names the held layers, M6 to M9 and the vias above M5. The changed masks
+       are given in the table's reason and in the release notes.
+     - the frozen check of ``eumeces_prs_x6_eco2``
+   * - E4
+     - The plan asked for the locked testbench to be seen failing on the ECO's netlist, which
+       cannot be met. It writes only 0x8100 and 0x88A8 as tags, and a random EtherType is
+       0x9100 about once in 65,530 draws, so a whole run hits it with under 1% chance.
+     - medium
+     - The locked testbench must pass on the ECO's netlist, which shows no regression, and
+       the patched testbench built against the locked model must be seen to fail on it.
+     - three bench runs: the patched testbench passing on the patched RTL and on the ECO's
+       netlist and seen to fail on release 1.6's netlist, the locked testbench passing on the
+       ECO's netlist, and the patched testbench built against the locked model seen to fail
+       on the ECO's netlist
+   * - E5
+     - Release 1.6's spare report requires the full mix in every cluster. The smallest patch
+       at the type field at 12 uses up the NAND2, NOR2 and OAI22 of cluster 0_4, so the
+       report fails by construction on the ECO's database.
+     - low
+     - On the ECO's database each unused spare is held to the rules of a single cell, each
+       used spare is named with its function and net, and each cluster's used-up functions
+       and the reach of each function from the spares left are listed.
+     - the spare report on the ECO's final database, seen to fail once on a bad input

@@ -441,6 +441,19 @@ margins, but the new models should be taken. The LEF, pins and blockages are tho
 1.5. The spares are tied off inside the block, the spare map is for the block's own later
 metal-only ECOs, and nothing in the chip connects to them.
 
+Release 1.7 adds ``eumeces_prs_x6_eco2``, the derivative with 0x9100 taken as a VLAN TPID
+at the type fields at 12 and 16 (specification, section "ECO 2: TPID 0x9100"). It is a
+metal-only ECO on release 1.6: four spare cells of cluster 0_4 are wired in, and only M1 to
+M5 and the vias V1 to V4 change. Ports, pins, LEF, placement, clock tree, scan chains and the
+power grid are release 1.6's, so a chip built with release 1.6 takes it as a mask change of
+those layers. Its views are built into ``build/eumeces_prs_x6_eco2/views`` under the name
+``eumeces_prs_x6``. The port arcs of its timing models differ from release 1.6's by at most
+1.43 ps at SS (the setup and hold constraints of ``hdr_data[976]``, and 1.22 ps at
+``hdr_data[861]``, whose registers drive the new gates) and 0.90 and 0.63 ps at TT and FF,
+so the chip must re-time the header inputs with the new models. The four-extractor level has
+no spare cells and does not get the change: a frame with 0x9100 at 12 keeps it as the
+EtherType there.
+
 Its 41 chains hold 356 or 357 flops each on ``clk_core`` (chains 0 to 39) and 83 on
 ``clk_reg`` (chain 40); the 100 spare flops are on none. In the release run of 1.6 the views
 check found the functional SS model within 0.93 ps of the block's own timing, and the shift

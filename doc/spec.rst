@@ -14,7 +14,8 @@ and the main hand-off, and ``eumeces_prs`` with four extractors and ten SRAMs, t
 hand-off. Ports, registers and the outcome of every access are given in the interface
 specification. This document gives the function, the pipeline, the floorplan, the clocking,
 the power grid and scan of ``eumeces_prs``, and the section "Derivative with six extractors"
-what differs at six.
+what differs at six. Its section "ECO 2: TPID 0x9100" gives the one function change, made
+by a metal-only ECO on the derivative as the level ``eumeces_prs_x6_eco2``.
 
 Parsing
 -------
@@ -61,6 +62,12 @@ position where its layer can start, so the walk is only the definition of the re
        next type field), its TCI is the field at *p* + 2, and *p* advances by 4. A tag whose 6
        bytes are not within length is truncated. A third TPID is not a tag: it is the
        EtherType.
+
+       At the level ``eumeces_prs_x6_eco2`` (section "ECO 2: TPID 0x9100") a type field of
+       0x9100 is a TPID as well, at *p* = 12 and at *p* = 16, and a tag is taken at it by
+       the same rule. A third type field of 0x9100, at 20, is the EtherType like any other
+       third TPID, and the L3 area at 22 is L3 other. At every other level a type field of
+       0x9100 is the EtherType.
    * - EtherType
      - The field at the final *p* (12, 16 or 20) is the innermost EtherType, and the L3 area
        begins at *q* = *p* + 2.
@@ -159,6 +166,18 @@ An anchor is a byte offset that an extractor can count from. Each has a presence
 The presence table gives every case. For ICMP over IPv4 at 14 with IHL 5, L4 is other, anchor
 6 is present at 34, and an extractor anchored there reads the ICMP type and code. An ARP frame
 has L3 other, anchor 5 at 14, and no L4.
+
+At ``eumeces_prs_x6_eco2`` a 0x9100 tag gives the same presence as a 0x8100 tag in its place.
+A frame with 0x9100 at 12, 0x0800 at 16 and IPv4 with IHL 5 at 18 has one tag, anchor 1 at
+12, anchor 3 at 16, anchor 5 at 18 and anchor 6 at 38. At the other levels the same frame has
+no tag, anchor 3 at 12 and L3 other at 14. 0x9100 as the outer tag over an inner 0x8100 or
+0x88A8, or as the inner tag under either of them, gives two tags, anchors 1 and 2 at 12 and
+16 and anchor 3 at 20. Behind two tags, 0x9100 at 20 is the innermost EtherType, with anchor
+3 at 20, L3 other at 22 and no L4. Behind one 0x9100 tag, 0x8847 at 16 puts the first label
+(anchor 4) at 18, and 0x86DD an IPv6 header at 18 with L4 at 58. A 0x9100 tag at 12 cut by
+``hdr_len`` (13 to 16) is truncated, so no tag is present, only anchor 0 is, and the packet
+type is 0. One at 16 cut by ``hdr_len`` (17 to 20) leaves one tag and anchor 1, and the
+header is truncated with anchor 3 absent.
 
 Fixed fields
 ~~~~~~~~~~~~
@@ -894,3 +913,54 @@ lies at its SRAM clock buffers west of the sense bump. With its clock trunk, rel
 11.85 and 12.37 mV of drop, 14.8 and 15.5 mV at 1.25 times. With its spare cells, release
 1.6 (design commit 47e8063) measured 43,347 functional placed instances and 1,200 spares,
 81.0 mW at the peak window and 12.51 and 12.40 mV of drop, 15.6 and 15.5 mV at 1.25 times.
+
+ECO 2: TPID 0x9100
+~~~~~~~~~~~~~~~~~~
+
+Older provider bridges put 0x9100 on the outer VLAN tag. Release 1.7 adds the level
+``eumeces_prs_x6_eco2``, which takes 0x9100 as a TPID at the type fields at 12 and 16, as the
+sections "Layers" and "Packet type and anchors" state. Every copy on the chip is the
+derivative of release 1.6, so the change is a functional metal-only ECO on release 1.6's
+routed database as make rebuilds it. A script wires spare cells into the netlist, and only
+the nets that it changes are routed again. No cell of release 1.6 is added, removed, moved or
+resized, and the fill stays. ``eumeces_prs_x6`` stays release 1.6, and ``eumeces_prs`` and
+``eumeces_prs_eco1`` stay release 1.4. The four-extractor level has no spare cells, so it does
+not get the change.
+
+Ports, register map, latency and status bits are unchanged. The change lies in rank 1 alone.
+The compare ``is_tpid`` at the two type fields feeds ``outer_tag`` and ``inner_tag``, and
+through them the rank-1 registers ``vlan_count_1``, ``ethertype_place_1``,
+``ethertype_found_1`` and ``truncated_1`` and the type and label registers of rank 1
+(``type_mpls_1``, ``type_ipv4_1``, ``type_ipv6_1``, ``label_fits_1`` and
+``label_bottom_1``). The tag count, anchors 1 to 3, the EtherType's place and every later
+offset, fixed fields 10 to 12, the rule key, the profile and the key follow from these through
+the existing logic.
+
+The RTL, reference model and testbench of the frozen level stay as they are. A patch
+(``eco/tpid_9100.patch``), which make applies to copies in the ECO's build folder, adds
+0x9100 to the rank-1 compare and to the model's tag loop. The patched testbench draws each
+tag's TPID from 0x8100, 0x88A8 and 0x9100 with equal chance and keeps all three out of its
+random EtherTypes, and draws some EtherTypes one bit away from a TPID. 0x9100 differs from
+0x8100 in bit 12 alone, so in the netlist the term of the old compare that holds bit 12 is
+replaced, on spare cells, by one without it, and every other term is reused. Sign-off proves the ECO's netlist equal to the synthesized patched RTL.
+
+The ECO routes on M1 to M5 and the vias between them (V1 to V4), so it changes those masks at
+most. M6 to M9 and the vias above M5 (V5 to V8) are held, as are the base layers,
+placement, pins, outline and clock tree, and the frozen table of the ECO's sign-off
+configuration names them. Antennas are fixed by layer hops, never by a diode, since a diode
+is a new cell. The LEF is that of release 1.6, byte for byte, and the ECO is held to the
+derivative's limits unchanged.
+
+On the ECO's database the spare report holds each unused spare to the rules of a single
+spare (input tied, output open, in place, flop clocked), because a cluster whose spares were
+used no longer holds the full mix. It names each used spare with its new function and net and
+lists, for each cluster, the functions used up and the reach of each function from the
+spares left. The spare map beside the views names each used spare.
+
+The patch uses four spares of cluster 0_4, two NAND2 and two NOR2, which use up its NOR2.
+At each place the term of the old compare that holds the upper nibble 8 is replaced by
+NOR2(NAND2(QN13, QN14), QN15), which drops bit 12, so the compare takes 0x8100, 0x88A8 and
+0x9100. The changed cone has 167.9 ps of setup slack at SS at the type field at 12 and
+259.5 ps at 16. The ECO's recorded sign-off (commit b882563) gives +84.1 ps of setup at SS,
++5.4 ps of hold at FF, 81.03 mW at the peak window and 12.51 and 12.40 mV of drop, the
+figures of release 1.6.

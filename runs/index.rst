@@ -576,6 +576,28 @@ runs are listed below the table.
      - 8,912 with the spares
      - 43,347, and 1,200 spares
 
+   * - :doc:`eco2` (first recorded run)
+     - 8ec5927
+     - sign-off FAIL of ECO 2: two V1 cut shorts and one net with partial parasitics at the branches
+     - +84.1 (SS)
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 2 cut shorts
+     - 8,912 with the spares
+     - 43,347, and 1,200 spares, 4 of them used
+
+   * - :doc:`eco2`
+     - b882563
+     - sign-off PASS of ECO 2, both modes, every corner, frozen check with M6 to M9 held
+     - +84.1 (SS)
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0 beyond stock rules
+     - 8,912 with the spares
+     - 43,347, and 1,200 spares, 4 of them used
+
 .. toctree::
    :hidden:
 
@@ -605,3 +627,4 @@ runs are listed below the table.
    eco1
    clock-trunk
    spare-cells
+   eco2

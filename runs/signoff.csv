@@ -59,3 +59,23 @@ eumeces_prs_x6,synth_cells,33732
 eumeces_prs_x6,throughput_gpps,1.20048
 eumeces_prs_x6,timed_endpoints,60920
 eumeces_prs_x6,wire_length_um,473971
+eumeces_prs_x6_eco2,bench_extractors,6
+eumeces_prs_x6_eco2,bench_headers_per_cycle,1
+eumeces_prs_x6_eco2,bench_latency_cycles,12
+eumeces_prs_x6_eco2,bench_peak_end_ns,37290.1
+eumeces_prs_x6_eco2,bench_peak_start_ns,33968.5
+eumeces_prs_x6_eco2,cell_area_um2,8911.65
+eumeces_prs_x6_eco2,core_area_um2,19071.6
+eumeces_prs_x6_eco2,die_area_um2,19675.3
+eumeces_prs_x6_eco2,die_aspect,1.19621
+eumeces_prs_x6_eco2,excepted_endpoints,324
+eumeces_prs_x6_eco2,exceptions,26
+eumeces_prs_x6_eco2,hold_slack_ns,0.005426
+eumeces_prs_x6_eco2,max_delays_ns,0.833
+eumeces_prs_x6_eco2,period_ns,0.833
+eumeces_prs_x6_eco2,power_mw,81.0316
+eumeces_prs_x6_eco2,setup_slack_ns,0.084052
+eumeces_prs_x6_eco2,synth_cells,33758
+eumeces_prs_x6_eco2,throughput_gpps,1.20048
+eumeces_prs_x6_eco2,timed_endpoints,60920
+eumeces_prs_x6_eco2,wire_length_um,474065

@@ -1,0 +1,50 @@
+Release 1.7
+===========
+
+Release 1.7 adds ``eumeces_prs_x6_eco2``, the six-extractor block of release 1.6 with type
+field 0x9100 taken as a VLAN TPID at 12 and 16, which older provider bridges put on the outer
+tag (specification, section "ECO 2: TPID 0x9100"). It is a functional metal-only ECO on
+release 1.6's routed database: four spare cells of cluster 0_4 are wired in and only the 14
+changed nets are routed again, on M2 to M5. No cell of release 1.6 is added, removed, moved or
+resized, and the fill stays. ``eumeces_prs_x6`` stays release 1.6, and ``eumeces_prs`` and
+``eumeces_prs_eco1`` stay release 1.4. The four-extractor level does not get the change.
+
+The ECO's recorded sign-off (commit b882563) gave SIGNOFF PASS in both modes at every corner,
+with the frozen figures cells_added, cells_removed, cells_resized and cells_moved all 0, setup
++84.1 ps at SS, hold +5.4 ps at FF and 12.51 and 12.40 mV of drop at 81.03 mW (run record
+"ECO 2"). The release run from a clean checkout, ``make`` and ``make signoff
+SIGNOFF_FLAGS=--release`` for all four designs, has not been run, so release 1.7 is not yet
+released.
+
+What changed
+------------
+
+- ``eco/tpid_9100.patch`` adds 0x9100 to the parser's ``is_tpid`` compare at both places, to
+  the reference model's tag loop and to the testbench's TPID pick, and make applies it to
+  copies in the ECO's build folder, whose synthesis is the ECO's netlist for sign-off.
+- ``eco/tpid_9100.tcl`` finds both compares by truth table, replaces the upper-nibble term by
+  NOR2(NAND2(QN13, QN14), QN15) on spares, and proves the new compare. ``eco/eco_route.tcl``
+  routes the changed nets with every other net held, and ``eco/eco_final.tcl`` splices them
+  into the final DEF and checks that nothing else changed.
+- The spare report judges an ECO's database: unused spares by the single-cell rules, used ones
+  by name, function and net, with each cluster's used-up functions and each function's reach.
+- ``tests/cases/tpid_9100.txt`` holds hand-worked cases of 0x9100, and the simulator's make
+  include runs a bench on any netlist (``bench-netlist``) and the model on a cases file
+  (``model-cases``).
+
+Masks
+-----
+
+The masks that change are M1 to M5 and the vias V1 to V4. M6 to M9 and V5 to V8, the base
+layers, the placement, the pins, the outline and the clock tree are release 1.6's, as
+sign-off's frozen check shows. The LEF is release 1.6's byte for byte.
+
+Open
+----
+
+- The release run of the four designs.
+- The comparison of the ECO's timing models with release 1.6's fails its 1.0 ps tolerance at
+  SS: the header inputs ``hdr_data[976]`` and ``hdr_data[861]`` move by 1.43 and 1.22 ps, and
+  three shift-model tables could not be compared.
+- The spare report's reach (20.01 um against 20 um) and the derivative's three other misses of
+  release 1.6 stay in signoff/pending.

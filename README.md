@@ -31,6 +31,16 @@ hand-off, which the chip team already holds. Each level's package sets its extra
 | `eumeces_prs_x6` | 6 | 12 | 153.414 x 128.250 | 43,347 and 1,200 spare cells | release 1.6, commit bbd21a5 (design 47e8063), signed off with four targets missed; release 1.5 (commit 0742417, design 8169b6b) before it |
 | `eumeces_prs` | 4 | 10 | 150.93 x 126.09 | 40,218 | release 1.2, commit ac06501 (design 4298034), signed off; the start of ECO 1 |
 | `eumeces_prs_eco1` | 4 | 10 | 150.93 x 126.09 | 40,228 | release 1.4 of `eumeces_prs`, commit 4d6b075 (ECO of 36d25a8), signed off |
+| `eumeces_prs_x6_eco2` | 6 | 12 | 153.414 x 128.250 | 43,347 and 1,200 spare cells, 4 of them used | release 1.7 candidate, ECO 2 of release 1.6 (TPID 0x9100), recorded sign-off of commit b882563 PASS; release run not yet run |
+
+**Release 1.7, in progress.** `eumeces_prs_x6_eco2` takes type field 0x9100 as a VLAN TPID,
+made as a metal-only ECO on release 1.6's routed database with four spare cells of cluster
+0_4 (run record "ECO 2", notes [doc/release-1.7.rst](doc/release-1.7.rst)). Its recorded
+sign-off of commit b882563 gave SIGNOFF PASS in both modes at every corner, with no cell
+added, removed, moved or resized, M6 to M9 and their vias held, setup +84.1 ps at SS, hold
++5.4 ps at FF and drop 1.79% and 1.77%. Its spare report fails on the reach of release 1.6
+alone, and its timing models' comparison with release 1.6's exceeds the 1.0 ps tolerance at
+SS (1.43 ps on `hdr_data[976]`). The release run of the four designs has not been run.
 
 **Release 1.6.** `eumeces_prs_x6` gets 50 clusters of spare cells, so that a logic fix after
 tapeout can be made in metal alone, and its trunk's clones aim at their region's mean arrival,
@@ -188,6 +198,9 @@ Closed:
   and the trace of release 1.5's hold buffers between the window copies, whose cause (clones of
   one region aimed apart) the trunk now removes: 3,080 hold buffers against 3,606, signed off
   in its recorded run (run record "Spare cells").
+- ECO 2 on the derivative (`eumeces_prs_x6_eco2`): the TPID 0x9100 patch, the netlist edit
+  on four spare cells, the routing of the changed nets with every other net held, and the
+  spare report on the ECO's database, signed off in its recorded run (run record "ECO 2").
 - Release 1.4, ECO 1 on the four-extractor level: a buffer at each SRAM clock pin, 18.8 ps at
   TT against 126.3 ps, signed off from a clean checkout with its frozen check, its own checks
   and its views within 0.28 ps of release 1.2's port arcs with the same LEF (run record
@@ -220,7 +233,13 @@ Open:
   gates. Both stand in signoff/pending with the header hold buffers.
 - The derivative's farthest core site lies 20.01 um from a spare cluster's centre against the
   20 um asked, because a cluster's cells stand on rows and sites while the plan's grid leaves
-  0.04 um; it stands in signoff/pending. No metal-only ECO has been made with the spares yet.
+  0.04 um; it stands in signoff/pending, and ECO 2 makes no base-layer change for it.
+- Release 1.7: the release run of the four designs from a clean checkout has not been run.
+  ECO 2's timing models move by up to 1.43 ps at SS against release 1.6's, above the 1.0 ps
+  tolerance of the models' comparison, and three shift-model tables were not compared
+  (run record "ECO 2").
+- The SLVT share is 0.45% on release 1.6 and on ECO 2 (the final stage's `figures.txt`,
+  `slvt_pct`, from the build of this session); the table's 0.4% is that figure rounded.
 - Clock skew is 61.6 ps at SS on the four-extractor level (51.7 ps in release 1.1, 35.0 ps in
   1.0), there between rank-8 registers of an extractor below the pipeline gate (337.5 ps) and
   rule registers on the free clock (399.1 ps), and 52.0 ps on the derivative with its trunk
@@ -255,5 +274,5 @@ both levels side by side at 4 threads each, and took 13 minutes from a clean clo
 cf8a020, with other runs on the same machine. CI stops at placement repair, so the
 derivative's spare cells are in its placed checks, equivalence, early sign-off and floorplan
 and scan checks, while the clock trunk, which the tree stage builds, and the spare report,
-which reads the final database, are left to `make` and `make signoff`. ECO 1 needs the routed database, so CI leaves it
-to `make` and `make signoff`.
+which reads the final database, are left to `make` and `make signoff`. ECO 1 and ECO 2 need the routed database, so CI
+leaves them to `make` and `make signoff`.
