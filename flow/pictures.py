@@ -310,6 +310,20 @@ def cell_backdrop(design, masters, scale, oversample, colour, skip=lambda part: 
     return np.round(white + share[:, :, None] * (grey - white)).astype(np.uint8)
 
 
+# the die's frame, the SRAMs and the keep-out over a panel whose
+# coordinates px and py map from microns
+def die_frame(canvas, design, masters, px, py, sram_colour):
+    die_x0, die_y0, die_x1, die_y1 = design.die
+    canvas.rect(px(die_x0), py(die_y1), px(die_x1), py(die_y0), stroke="#404040", width=1.0)
+    for part in design.blocks(masters):
+        canvas.rect(px(part.x), py(part.y + part.height), px(part.x + part.width), py(part.y),
+                    stroke="#707070", fill=sram_colour, width=0.8)
+    for x0, y0, x1, y1 in design.placement_blockages:
+        canvas.rect(px(x0), py(y1), px(x1), py(y0), stroke="#505050", width=1.2, dash=(5, 3))
+        canvas.text(px((x0 + x1) / 2), py((y0 + y1) / 2) + 4, "keep-out", size=11, anchor="middle",
+                    colour="#505050")
+
+
 def parse_colour(text):
     return tuple(int(text[index:index + 2], 16) for index in (1, 3, 5))
 

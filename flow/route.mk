@@ -251,3 +251,12 @@ doc/spares$(DOC_SUFFIX).png: flow/spare_picture.py flow/pictures.py $(BUILD)/fin
 	@$(SPARE_GUARD)
 	python3 flow/spare_picture.py --def $(BUILD)/final/final.def --lef $(PICTURE_LEFS) \
 	  --grid $(wordlist 1,2,$(SPARES)) --halo $(word 3,$(SPARES)) -o $@
+
+# a metal-only ECO's used spares and new wires against its level's final
+# layout, named after the ECO without the block's prefix (doc/x6_eco2.png)
+ifneq ($(ECO_PATCH),)
+doc/$(patsubst eumeces_prs_%,%,$(ECO)).png: flow/eco_picture.py flow/pictures.py $(BUILD)/final/final.def \
+  $(LEVEL_BUILD)/final/final.def
+	python3 flow/eco_picture.py --name $(ECO) --def $(BUILD)/final/final.def --base-def $(LEVEL_BUILD)/final/final.def \
+	  --lef $(PICTURE_LEFS) -o $@
+endif

@@ -6,8 +6,8 @@ from collections import defaultdict
 
 import numpy as np
 
-from pictures import (PLACEMENT, SECTION, Canvas, PictureError, cell_backdrop, parse_colour, read_def, read_lefs,
-                      statements, unescape)
+from pictures import (PLACEMENT, SECTION, Canvas, PictureError, cell_backdrop, die_frame, parse_colour, read_def,
+                      read_lefs, statements, unescape)
 
 TRUNK_COLOUR = "#d7191c"
 GATE_COLOUR = "#1f4fbf"
@@ -250,14 +250,7 @@ def main():
 
     canvas = Canvas(options.width, height)
     canvas.raster(margin, top, image)
-    canvas.rect(px(die_x0), py(die_y1), px(die_x1), py(die_y0), stroke="#404040", width=1.0)
-    for part in design.blocks(masters):
-        canvas.rect(px(part.x), py(part.y + part.height), px(part.x + part.width), py(part.y),
-                    stroke="#707070", fill=SRAM_COLOUR, width=0.8)
-    for x0, y0, x1, y1 in design.placement_blockages:
-        canvas.rect(px(x0), py(y1), px(x1), py(y0), stroke="#505050", width=1.2, dash=(5, 3))
-        canvas.text(px((x0 + x1) / 2), py((y0 + y1) / 2) + 4, "keep-out", size=11, anchor="middle",
-                    colour="#505050")
+    die_frame(canvas, design, masters, px, py, SRAM_COLOUR)
 
     # tap gates to their regions
     gates = sorted(name for name in parts if TAP_GATE.match(name))
