@@ -150,15 +150,23 @@ signoff: $(if $(ECO_PATCH),$(SYNTH_DIR)/netlist.v,$(LEVEL_DIR)/synth/netlist.v) 
 # the project's own checks of the final design: reset from unknown, the clock
 # gate and sram enables, a shift through every chain of the final netlist, the
 # floorplan targets of the placed and of the routed design, the spare report
-# of a level with spare cells, and for an ECO its views against the level's
+# of a level with spare cells, and for an ECO its views against the level's.
+# Every check runs whatever an earlier one gave, and the target fails at the
+# end, naming each check that failed
+OWN_FAILED = $(BUILD)/own-checks.failed
 own-checks: $(BUILD)/final/final.v
-	$(MAKE) --no-print-directory reset-check RESET_NETLIST=$(BUILD)/final/final.v
-	$(MAKE) --no-print-directory enable-check ENABLE_NETLIST=$(BUILD)/final/final.v
-	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(BUILD)/final/final.v SCAN_CHAINS=$(CHAIN_ORDER)
-	$(MAKE) --no-print-directory TOP=$(TOP) floorplan-check
-	$(LAYOUT_ENV) BUILD_DIR=$(LEVEL_DIR) FLOORPLAN_FINAL=1 tclsh checks/floorplan_check.tcl $(BUILD)/final/final.def
-	$(if $(SPARES),$(MAKE) --no-print-directory spare-report)
-	$(if $(ECO),$(MAKE) --no-print-directory view-compare)
+	@rm -f $(OWN_FAILED)
+	$(MAKE) --no-print-directory reset-check RESET_NETLIST=$(BUILD)/final/final.v || echo reset-check >> $(OWN_FAILED)
+	$(MAKE) --no-print-directory enable-check ENABLE_NETLIST=$(BUILD)/final/final.v || echo enable-check >> $(OWN_FAILED)
+	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(BUILD)/final/final.v SCAN_CHAINS=$(CHAIN_ORDER) \
+	  || echo scan-check >> $(OWN_FAILED)
+	$(MAKE) --no-print-directory TOP=$(TOP) floorplan-check || echo floorplan-check >> $(OWN_FAILED)
+	$(LAYOUT_ENV) BUILD_DIR=$(LEVEL_DIR) FLOORPLAN_FINAL=1 tclsh checks/floorplan_check.tcl $(BUILD)/final/final.def \
+	  || echo "floorplan check of the final design" >> $(OWN_FAILED)
+	$(if $(SPARES),$(MAKE) --no-print-directory spare-report || echo spare-report >> $(OWN_FAILED))
+	$(if $(ECO),$(MAKE) --no-print-directory view-compare || echo view-compare >> $(OWN_FAILED))
+	@if [ -e $(OWN_FAILED) ]; then echo "own checks failed: $$(paste -sd, $(OWN_FAILED))"; exit 1; fi
+	@echo "own checks: all passed"
 
 # ci
 # steps run in order and stop at the first failure, since later ones read

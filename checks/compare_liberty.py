@@ -136,6 +136,49 @@ def same_breakpoints(first, second):
     return True
 
 
+# the model's table interpolated at the reference's breakpoints, where the
+# reference's axes are the model's and each of its breakpoints lies within the
+# model's range on that axis; None otherwise. values run over the last index
+# fastest, as Liberty writes them
+def interpolated(indices, model_indices, model_values):
+    axes = sorted(model_indices)
+    if sorted(indices) != axes or not 1 <= len(axes) <= 2:
+        return None
+    sizes = [len(model_indices[axis]) for axis in axes]
+    expected = sizes[0] * (sizes[1] if len(sizes) == 2 else 1)
+    if len(model_values) != expected or any(size < 2 for size in sizes):
+        return None
+
+    def bracket(points, value):
+        if value < points[0] - BREAKPOINT_TOLERANCE or value > points[-1] + BREAKPOINT_TOLERANCE:
+            return None
+        for low in range(len(points) - 1):
+            if value <= points[low + 1] or low == len(points) - 2:
+                share = (value - points[low]) / (points[low + 1] - points[low])
+                return low, min(max(share, 0.0), 1.0)
+
+    def at(position):
+        return model_values[position[0] * sizes[1] + position[1]] if len(sizes) == 2 else model_values[position[0]]
+
+    result = []
+    grids = [indices[axis] for axis in axes]
+    points = [(first,) for first in grids[0]] if len(axes) == 1 else \
+        [(first, second) for first in grids[0] for second in grids[1]]
+    for point in points:
+        brackets = [bracket(model_indices[axis], value) for axis, value in zip(axes, point)]
+        if None in brackets:
+            return None
+        if len(axes) == 1:
+            (low, share), = brackets
+            result.append(at((low,)) * (1 - share) + at((low + 1,)) * share)
+        else:
+            (low1, share1), (low2, share2) = brackets
+            result.append(at((low1, low2)) * (1 - share1) * (1 - share2) + at((low1 + 1, low2)) * share1 * (1 - share2)
+                          + at((low1, low2 + 1)) * (1 - share1) * share2
+                          + at((low1 + 1, low2 + 1)) * share1 * share2)
+    return result
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reference")
@@ -152,6 +195,7 @@ def main():
     faults = []
     worst = (0.0, "")
     compared = 0
+    interpolations = []
     for key, value in reference.items():
         label = " ".join(part for part in key if part)
         if key not in model:
@@ -164,8 +208,13 @@ def main():
         indices, values = value
         model_indices, model_values = model[key]
         if not same_breakpoints(indices, model_indices) or len(values) != len(model_values):
-            faults.append(f"other breakpoints in the model: {label}")
-            continue
+            # tables whose breakpoints differ are compared at the reference's
+            # breakpoints, the model interpolated between its own
+            model_values = interpolated(indices, model_indices, model_values)
+            if model_values is None or len(model_values) != len(values):
+                faults.append(f"other breakpoints in the model, outside its range: {label}")
+                continue
+            interpolations.append(label)
         differences = [model_value - reference_value for reference_value, model_value in zip(values, model_values)]
         largest = max(differences, key=abs)
         if key[2] in CLOCK_FIGURES:
@@ -184,6 +233,8 @@ def main():
 
     print(f"liberty compare: {options.model} against {options.reference}: {compared} port arc tables compared, "
           f"worst difference {worst[0]:+.2f} ({worst[1] or 'none'}), tolerance {options.tolerance}")
+    for label in interpolations:
+        print(f"liberty compare: other breakpoints in the model, compared at the reference's by interpolation: {label}")
     for fault in faults[:20]:
         print(f"liberty compare: {fault}")
     if len(faults) > 20:
