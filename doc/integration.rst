@@ -449,8 +449,9 @@ power grid are release 1.6's, so a chip built with release 1.6 takes it as a mas
 those layers. Its views are built into ``build/eumeces_prs_x6_eco2/views`` under the name
 ``eumeces_prs_x6``. The port arcs of its timing models differ from release 1.6's by at most
 1.43 ps at SS (the setup and hold constraints of ``hdr_data[976]``, and 1.22 ps at
-``hdr_data[861]``, whose registers drive the new gates) and 0.90 and 0.63 ps at TT and FF,
-so the chip must re-time the header inputs with the new models. The four-extractor level has
+``hdr_data[861]``, whose nets from the input buffer to the register pass beside the new
+wires) and 0.90 and 0.63 ps at TT and FF, so the chip must re-time the header inputs with
+the new models. The four-extractor level has
 no spare cells and does not get the change: a frame with 0x9100 at 12 keeps it as the
 EtherType there.
 

@@ -12,9 +12,15 @@ resized, and the fill stays. ``eumeces_prs_x6`` stays release 1.6, and ``eumeces
 The ECO's recorded sign-off (commit b882563) gave SIGNOFF PASS in both modes at every corner,
 with the frozen figures cells_added, cells_removed, cells_resized and cells_moved all 0, setup
 +84.1 ps at SS, hold +5.4 ps at FF and 12.51 and 12.40 mV of drop at 81.03 mW (run record
-"ECO 2"). The release run from a clean checkout, ``make`` and ``make signoff
-SIGNOFF_FLAGS=--release`` for all four designs, has not been run, so release 1.7 is not yet
-released.
+"ECO 2"). From a clean checkout of commit e676b38, ``make`` and ``make signoff
+SIGNOFF_FLAGS=--release`` gave SIGNOFF PASS for ``eumeces_prs``, ``eumeces_prs_x6``,
+``eumeces_prs_eco1`` and ``eumeces_prs_x6_eco2``, every record check 22 of 22, so every
+figure equals the recorded runs, and the views checks passed on all four. The own checks
+passed on ``eumeces_prs`` and ECO 1, and failed on the derivative and on ECO 2 on the spare
+report's reach, which release 1.6 has too, and on ECO 2 also on the models' comparison at SS
+(below). The three released designs built from that commit are byte for byte those built from
+their release commits. Release 1.7 is released: build it from commit e676b38, whose later
+commits change records only.
 
 What changed
 ------------
@@ -31,6 +37,13 @@ What changed
 - ``tests/cases/tpid_9100.txt`` holds hand-worked cases of 0x9100, and the simulator's make
   include runs a bench on any netlist (``bench-netlist``) and the model on a cases file
   (``model-cases``).
+- The own checks of ``make signoff`` run every check and fail at the end naming each one that
+  failed; an ECO that changes the function also runs its cases file on the patched model and
+  every run of its patched bench on its final netlist.
+- The models' comparison interpolates a table whose slew breakpoints differ at the reference's
+  breakpoints, so every port arc table of ECO 2's models is compared.
+- ``make TOP=eumeces_prs_x6_eco2 doc/x6_eco2.png`` draws the used spares and the new wires
+  against release 1.6's layout (``doc/x6_eco2.png``).
 
 Masks
 -----
@@ -42,9 +55,9 @@ sign-off's frozen check shows. The LEF is release 1.6's byte for byte.
 Open
 ----
 
-- The release run of the four designs.
-- The comparison of the ECO's timing models with release 1.6's fails its 1.0 ps tolerance at
-  SS: the header inputs ``hdr_data[976]`` and ``hdr_data[861]`` move by 1.43 and 1.22 ps, and
-  three shift-model tables could not be compared.
+- The comparison of the ECO's timing models with release 1.6's fails its 1.0 ps tolerance,
+  which ECO 1 set, at SS: the header inputs ``hdr_data[976]`` and ``hdr_data[861]`` move by
+  1.43 and 1.22 ps, as the nets from their input buffers to their registers pass beside the
+  new wires. The chip re-times the header inputs with the new models (integration notes).
 - The spare report's reach (20.01 um against 20 um) and the derivative's three other misses of
   release 1.6 stay in signoff/pending.

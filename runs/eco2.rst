@@ -159,6 +159,21 @@ Shapes of the 14 changed nets by layer, release 1.6 against the ECO:
      - 4
      - 4, the same vias
 
+.. image:: ../doc/x6_eco2.png
+   :alt: the used spares of cluster 0_4 and the new wires of ECO 2 over the layout
+
+The picture (``make TOP=eumeces_prs_x6_eco2 doc/x6_eco2.png``, ``flow/eco_picture.py``,
+commit bc3646c, drawn from this session's build of that commit, whose final DEFs are those of
+the release run below) compares the ECO's final DEF with release 1.6's: every component in
+the same place, and 14 nets whose connections or wiring differ. It draws the new wire by
+layer, the wire that stays on those nets in grey and the removed wire in black, over the die,
+a close view of the changed area (1.4 to 16.4 um east, 93.0 to 107.6 um north) and the used
+spares. Its counts agree with the table above: 39, 47, 29 and 6 new vias above M1 to M4
+against 29, 20, 1 and 0 removed, 10, 27, 28 and 6 more in all; 15.4, 57.7, 15.5 and 14.8 um
+of new wire on M2 to M5 and 10.1 um removed, the tie wires of the spares' inputs and the
+old term nets ``_16240_`` and ``_16255_``, which lost their loads. The six tapped register
+outputs lose no wire or via.
+
 The masks that change are M1 to M5 and V1 to V4 (the spares' input pins leave their tie
 wires on M1 and M2). The clock nets, the trunk's among them, are equal entry for entry, and
 M6 to M9 and V5 to V8 are unchanged. The scratch session's detailed route ended with 0
@@ -224,6 +239,25 @@ base layers, clock tree and the layers M6 to M9 and V5 to V8.
    * - SLVT share (final stage's figures.txt, ``slvt_pct``)
      - 0.45%
      - 0.45%
+   * - worst setup slack through the insertion pin at 12, SS, extracted
+     - 164.9 ps
+     - 167.9 ps
+   * - worst setup slack through the insertion pin at 16, SS, extracted
+     - 262.2 ps
+     - 259.5 ps
+   * - used spares
+     - 0 of 1,200
+     - 4 of 1,200, all in cluster 0_4 (two NAND2, two NOR2)
+   * - reach of NOR2 (spare report)
+     - 20.01 um, from all 50 clusters
+     - 29.40 um, from 49 clusters (cluster 0_4's are used up)
+   * - reach of every other function (spare report)
+     - 20.01 um, from all 50 clusters
+     - 20.01 um, from all 50 clusters
+
+Release 1.6's spare report gives no reach by function; its figure is the clusters' reach,
+20.01 um, since the same report finds every function in every cluster. The ECO's figures are
+those of its spare report below.
 
 The SLVT share is counted by the layout figures (``flow/figures.tcl``, written as
 ``final/figures.txt``) over the functional placed cells and SRAMs, without the spares. The
@@ -237,12 +271,29 @@ Views
 netlist, SPEF and SDC, and its views check passed. The LEF is release 1.6's byte for byte.
 ``make TOP=eumeces_prs_x6_eco2 view-compare`` compares every port arc table of each Liberty
 model with release 1.6's (6,676 tables in the functional models). The largest change is
-+1.43 ps, on the setup and hold constraints of ``hdr_data[976]`` at SS, whose register output
-now drives a spare; ``hdr_data[861]`` moves by 1.22 ps. At TT and FF the largest are +0.90
-and +0.63 ps. The compare's 1.0 ps tolerance, set for ECO 1, fails at SS on these six
-constraint tables, and three tables of the shift models (``key_data[143]``, ``key_data[77]``,
-``key_offsets[47]``) were not compared because the characterised breakpoints differ. The
-integration notes give the changed arcs.
++1.43 ps, on the setup and hold constraints of ``hdr_data[976]`` at SS; ``hdr_data[861]``
+moves by 1.22 ps. At TT and FF the largest are +0.90 and +0.63 ps. The compare's 1.0 ps
+tolerance, set for ECO 1, fails at SS on these six constraint tables, in the functional and in
+the shift model. The integration notes give the changed arcs.
+
+The two inputs' registers are not among the six that the ECO taps. Each input runs from its
+port through one buffer (HB4xp67) to its window register (``hdr_data[976]`` through ``input5219``
+on ``net5194`` to ``u_front.window[976]$_DFF_P_/D``, ``hdr_data[861]`` through ``input5093``
+on ``net5068``), and those nets pass beside the new wires near the west edge: in the ECO's
+parasitics at SS ``net5194`` gains 0.146 fF and ``net5068`` 0.117 fF of coupling, against the
+same port nets. 342 nets' capacitance differs between the two parasitic files, the 14 changed
+nets and 328 neighbours of their new wires, the largest of those +0.34 fF on ``_14180__35``.
+
+Three tables of the shift models (``key_data[143]`` and ``key_data[77]`` at SS,
+``key_offsets[47]`` at FF) were characterised at other slew breakpoints, so the compare could
+not take them at first. Since commit 07de647 it interpolates the ECO's table at release 1.6's
+breakpoints where they lie within its range: the three move by -0.37, -0.37 and +0.21 ps. The
+interpolating compare was seen to fail on two faulty copies of the ECO's shift model at SS:
+with the first value of ``key_data[143]``'s ``cell_rise`` raised from 369.7 to 371.7 ps
+(``key_data[143] clk_core rising_edge cell_rise: 371.7 against 370.07``, 7 faults), and with
+its template's last slew breakpoint cut to 200 ps, below release 1.6's 319.352 (``other
+breakpoints in the model, outside its range: key_data[143] ...``). Both copies were made by
+hand with sed from the build's model and are not committed.
 
 Spare report
 ------------
@@ -316,6 +367,12 @@ a netlist with the kit's cell models, after commit b882563:
      - ECO 2 final
      - 9 of 10 fail, as they must
 
+Since commit e676b38 the ECO's own checks, which ``make signoff`` runs after sign-off, run the
+cases file on the patched model and every run of the patched bench on the ECO's final netlist,
+so the cases file and the table's first row repeat with each sign-off. The table's three other
+rows, two of which must fail, stay runs by hand: a check that passes when a run fails would
+also pass when the run cannot start.
+
 The failures show the 0x9100 difference alone, for example in ``parity`` on release 1.6's
 netlist:
 
@@ -324,16 +381,61 @@ netlist:
    BENCH FAIL parity, core cycle 42522: key of the header of cycle 42510 (port 19, hdr_len 127): type 32, seen 30; status 0226, seen 0220; ... slot 3 88a8, seen 9100
    BENCH FAIL: 60 errors in parity
 
+Release run
+-----------
+
+The release run took a clean clone of commit e676b38 beside the locked limits and ran ``make
+TOP=eumeces_prs`` then ``make TOP=eumeces_prs_eco1`` beside ``make TOP=eumeces_prs_x6`` then
+``make TOP=eumeces_prs_x6_eco2``, then ``make``, and then the four ``make TOP=... signoff
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS=3`` side by side (20:56 to 21:46 UTC on 2026-12-22). The
+commits after b882563 change the own checks, the model compare, the picture and records, and
+no input of a design. All four gave SIGNOFF PASS, each lock check 3 of 3 and each record check
+22 of 22, so every recorded figure was repeated:
+
+.. code-block:: text
+
+   SIGNOFF PASS eumeces_prs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS eumeces_prs_x6: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS eumeces_prs_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS eumeces_prs_x6_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+ECO 2's figures line reads setup_slack_ns=0.084052, hold_slack_ns=0.005426 and
+power_mw=81.032, and its frozen check passed 15 of 15. The views checks passed on all four
+designs as part of ``make``. The own checks passed on ``eumeces_prs`` and ECO 1 (ECO 1's models
+within 0.28 ps of release 1.2's, the LEF equal). On ``eumeces_prs_x6`` they failed on the spare
+report's reach alone. On ECO 2 they failed on the spare report's reach and on the view
+compare's tolerance at SS, as above; its reset, enable, scan and both floorplan checks passed,
+its cases file passed 49 of 49 on the patched model, and all ten runs of the patched bench
+passed on its final netlist. The run's own-check lines:
+
+.. code-block:: text
+
+   own checks: all passed                                  (eumeces_prs, eumeces_prs_eco1)
+   own checks failed: spare-report                         (eumeces_prs_x6)
+   own checks failed: spare-report,view-compare            (eumeces_prs_x6_eco2)
+
+The synthesized netlists, final DEFs, final netlists and parasitics of the four designs are byte
+for byte those of this session's build of commit e676b38 and of a first run of commit 63dbe5b
+in a folder without the locked limits beside it, whose lock check therefore did not compare and
+which is not counted; the GDS files differ in their time stamps. Builds made in this session
+from clean clones of release 1.6's commit bbd21a5 (``make TOP=eumeces_prs_x6``) and release
+1.4's commit 4d6b075 (``make TOP=eumeces_prs_eco1``) give, byte for byte, the same synthesized
+netlist, final DEF, final netlist, parasitics and LEF of ``eumeces_prs_x6``, the same
+synthesized netlist, final DEF, final netlist and parasitics of ``eumeces_prs``, and the same
+final DEF, final netlist, parasitics and LEF of ECO 1. The three released designs are
+unchanged, and ECO 2 starts from release 1.6's routed database as make rebuilds it.
+
 Not done or not checked
 -----------------------
 
-- The release run of release 1.7 (a clean checkout, ``make`` and ``make signoff
-  SIGNOFF_FLAGS=--release`` for all four designs) was not run.
-- No picture of the used spares and the ECO wires was made.
-- The view compare fails its 1.0 ps tolerance at SS, as above.
+- The view compare fails its 1.0 ps tolerance at SS, as above, from coupling on the header
+  inputs' nets beside the new wires. It is left at the tolerance that ECO 1 set.
 - The scratch session's last check was read for the routed nets only. Its 67 markers on the
   held copies were judged by reading their sources, and the final layout by sign-off.
-- ``model-cases`` and ``bench-netlist`` are run by hand, not by CI or ``make signoff``.
+- The runs of the bench that must fail, and the locked bench on the ECO's netlist, are run by
+  hand, not by CI or ``make signoff``; neither CI nor its placed stage runs an ECO.
+- The GDS files were compared by their layout in sign-off only, not byte for byte, since each
+  carries its time stamp.
 - The bench change that draws EtherTypes one bit from a TPID was run on the scratch compare
   mutants in the simulator and in the recorded sign-off's bench, not against sign-off's own
   mutant draw on the compare, which places none there.

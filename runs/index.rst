@@ -598,6 +598,17 @@ runs are listed below the table.
      - 8,912 with the spares
      - 43,347, and 1,200 spares, 4 of them used
 
+   * - :doc:`eco2` (release run of 1.7)
+     - e676b38
+     - sign-off PASS of both levels, ECO 1 and ECO 2 with the release bars, every record check 22 of 22
+     - +84.1 (SS, ECO 2)
+     - 0
+     - +5.4 (FF, ECO 2)
+     - 0
+     - 0 beyond stock rules
+     - 8,912 with the spares
+     - 43,347, and 1,200 spares, 4 of them used
+
 .. toctree::
    :hidden:
 
