@@ -439,4 +439,5 @@ Not done or not checked
 - The bench change that draws EtherTypes one bit from a TPID was run on the scratch compare
   mutants in the simulator and in the recorded sign-off's bench, not against sign-off's own
   mutant draw on the compare, which places none there.
-- CI (``.ci/run``) passed from a clean clone of commit 0ca2c8b ("ci: 9 passed, 0 failed").
+- CI (``.ci/run``) passed from a clean clone of commit 3841821 ("ci: 9 passed, 0 failed" for
+  each level, 4.5 minutes); CI runs no ECO.

@@ -290,9 +290,10 @@ off), the synthesis, layout, simulation and equivalence tools named in
 merge), OpenROAD (placement-stage pictures), Python 3 with numpy and ImageMagick with the
 DejaVu fonts (hand-off pictures), make and Tcl.
 
-The test command is `make ci` (run by `.ci/run`, which installs make, Tcl and Python). It runs
-both levels side by side at 4 threads each, and took 13 minutes from a clean clone of commit
-cf8a020, with other runs on the same machine. CI stops at placement repair, so the
+The test command is `make ci` (run by `.ci/run`, which installs make, Tcl, Python and patch).
+It runs both levels side by side at 4 threads each, and took 4.5 minutes from a clean clone of
+commit 3841821 with an empty environment on this session's machine ("ci: 9 passed, 0 failed"
+for each level); an earlier machine took 13 minutes. CI stops at placement repair, so the
 derivative's spare cells are in its placed checks, equivalence, early sign-off and floorplan
 and scan checks, while the clock trunk, which the tree stage builds, and the spare report,
 which reads the final database, are left to `make` and `make signoff`. ECO 1 and ECO 2 need the routed database, so CI
