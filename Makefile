@@ -26,10 +26,14 @@ ifeq ($(TOP),)
 LEVEL_GOALS := $(or $(filter-out ci,$(MAKECMDGOALS)),all)
 .PHONY: $(LEVEL_GOALS) ci
 
+# every level and ECO is tried, and the goal fails at the end naming those
+# that failed, so that one level's failed own check does not hide the others
 $(LEVEL_GOALS):
-	@for level in $(if $(filter $@,$(ECO_ONLY_GOALS)),,$(LEVELS)) $(if $(filter $@,$(ECO_GOALS)),$(ECOS)); do \
-	  $(MAKE) --no-print-directory TOP=$$level $@ || exit 1; \
-	done
+	@failed=""; \
+	for level in $(if $(filter $@,$(ECO_ONLY_GOALS)),,$(LEVELS)) $(if $(filter $@,$(ECO_GOALS)),$(ECOS)); do \
+	  $(MAKE) --no-print-directory TOP=$$level $@ || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make $@ failed for:$$failed"; exit 1; fi
 
 ci:
 	@mkdir -p build
