@@ -19,8 +19,10 @@ figure equals the recorded runs, and the views checks passed on all four. The ow
 passed on ``eumeces_prs`` and ECO 1, and failed on the derivative and on ECO 2 on the spare
 report's reach, which release 1.6 has too, and on ECO 2 also on the models' comparison at SS
 (below). The three released designs built from that commit are byte for byte those built from
-their release commits. Release 1.7 is released: build it from commit e676b38, whose later
-commits change records only.
+their release commits. Release 1.7 is released: build it from commit e676b38. The later
+commits change records, and make's goals without ``TOP=``, which since then go on past a
+level that fails and name the failed ones at the end; the release run ran each design with
+its own ``TOP=``, so it did not use them.
 
 What changed
 ------------

@@ -158,7 +158,9 @@ ECO 2 reads the derivative's into `build/eumeces_prs_x6_eco2`, where make also a
 `eco/tpid_9100.patch` to copies of the RTL, model and bench and synthesizes the patched RTL.
 Each ECO's views keep its level's name. `make signoff` runs the sign-off command on each
 level's build and on each ECO's, and then the project's own checks of each final design: every
-check runs, and the target fails at the end naming those that failed. For an ECO they also
+check runs, and the target fails at the end naming those that failed. A goal without `TOP=`
+tries every level and ECO in turn and fails at the end naming each one that failed (since
+commit 8957bf2; the release run gave each design its own `TOP=`). For an ECO they also
 compare its views with the level's (`make TOP=eumeces_prs_eco1 view-compare`), and for ECO 2
 run its cases file on the patched model and every run of the patched bench on its final
 netlist.
