@@ -1,6 +1,6 @@
-# the released level and the derivative with six extractors; a goal without
-# TOP= runs for each level, and ci runs them side by side
-LEVELS := eumeces_prs eumeces_prs_x6
+# the released level, the derivative with six extractors and its 1.4 GHz
+# grade; a goal without TOP= runs for each level, and ci runs them side by side
+LEVELS := eumeces_prs eumeces_prs_x6 eumeces_prs_x6_fast
 
 # ECOs on a level's routed design, each with its own build folder and sign-off;
 # they follow the levels, and take only the goals of a routed design
@@ -69,6 +69,8 @@ KIT := $(FLOW_HOME)/platforms/asap7
 # each level has its own description of the design; both share the RTL apart
 # from the top and the package that sets the extractor and chain counts
 DESIGN_JSON := $(if $(ECO_PATCH),designs/$(ECO).json,$(if $(filter eumeces_prs,$(TOP)),design.json,designs/$(TOP).json))
+# the level's core period in ps, which both modes' constraints read
+export CORE_PERIOD := $(shell python3 -c 'import json; print(round(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"] * 1000))')
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 RTL_INCLUDES := $(wildcard rtl/*.svh)
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')

@@ -16,6 +16,7 @@ set aspect_tolerance 0.005
 set level_targets {
   eumeces_prs {core {148.77 123.93} die {150.93 126.09} macros 10}
   eumeces_prs_x6 {core {151.254 126.090} die {153.414 128.250} macros 12}
+  eumeces_prs_x6_fast {core {151.254 126.090} die {153.414 128.250} macros 12}
 }
 if {![dict exists $level_targets $top]} {
   puts stderr "floorplan check: no targets for level $top"

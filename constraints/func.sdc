@@ -1,5 +1,6 @@
 # clk_core
-create_clock -name clk_core -period 833 [get_ports clk_core]
+set core_period $::env(CORE_PERIOD)
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 25 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
@@ -64,9 +65,9 @@ for {set chain 0} {$chain < 40} {incr chain} {
     lappend core_scan_inputs [get_ports scan_in\[$chain\]]
     lappend core_scan_outputs [get_ports scan_out\[$chain\]]
 }
-set_input_delay {*}$core_edge -max [expr {0.4 * 833}] $core_scan_inputs
+set_input_delay {*}$core_edge -max [expr {0.4 * $core_period}] $core_scan_inputs
 set_input_delay {*}$core_edge -min 0 $core_scan_inputs
-set_output_delay {*}$core_edge -max [expr {0.4 * 833}] $core_scan_outputs
+set_output_delay {*}$core_edge -max [expr {0.4 * $core_period}] $core_scan_outputs
 set_output_delay {*}$core_edge -min 0 $core_scan_outputs
 set_input_delay {*}$reg_edge -max [expr {0.4 * 5000}] [get_ports scan_in[40]]
 set_input_delay {*}$reg_edge -min 0 [get_ports scan_in[40]]
@@ -83,11 +84,11 @@ set_input_delay {*}$reg_edge 0 [get_ports rst_reg_n]
 
 # rst_core_n is asynchronous at the pin and enters its own synchronizer, so it
 # is bounded by one clk_core period and has no hold check
-set_max_delay 833 -ignore_clock_latency -from [get_ports rst_core_n] -to $core_reset_sync
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n] -to $core_reset_sync
 set_false_path -hold -from [get_ports rst_core_n] -to $core_reset_sync
 
 # rst_reg_n likewise, into its clk_reg synchronizer
-set_max_delay 833 -ignore_clock_latency -from [get_ports rst_reg_n] -to $reg_reset_sync
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_reg_n] -to $reg_reset_sync
 set_false_path -hold -from [get_ports rst_reg_n] -to $reg_reset_sync
 
 # clk_reg to clk_core
@@ -97,12 +98,12 @@ set held_access [get_cells u_control.u_reg_port.held_*]
 set access_registers [get_pins u_control.u_access.access_*/D]
 
 # the request level enters the core through a two-flop synchronizer
-set_max_delay 833 -ignore_clock_latency -from $request -to $request_sync
+set_max_delay $core_period -ignore_clock_latency -from $request -to $request_sync
 set_false_path -hold -from $request -to $request_sync
 
 # address, write flag and data stand still while the request is high, and the
 # core takes them only after the synchronized request has risen
-set_max_delay 833 -ignore_clock_latency -from $held_access -to $access_registers
+set_max_delay $core_period -ignore_clock_latency -from $held_access -to $access_registers
 set_false_path -hold -from $held_access -to $access_registers
 
 # clk_core to clk_reg
@@ -112,10 +113,10 @@ set read_word [get_cells u_control.u_access.read_word*]
 set read_data [get_pins u_control.u_reg_port.reg_rdata*/D]
 
 # the done level returns through a two-flop synchronizer
-set_max_delay 833 -ignore_clock_latency -from $done -to $done_sync
+set_max_delay $core_period -ignore_clock_latency -from $done -to $done_sync
 set_false_path -hold -from $done -to $done_sync
 
 # the read word stands still while done is high, and the port takes it only
 # after the synchronized done has risen
-set_max_delay 833 -ignore_clock_latency -from $read_word -to $read_data
+set_max_delay $core_period -ignore_clock_latency -from $read_word -to $read_data
 set_false_path -hold -from $read_word -to $read_data

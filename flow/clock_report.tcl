@@ -463,12 +463,12 @@ foreach pin $macro_pins {
 
 # pipeline gate enables, setup at SS
 set pipeline_gates [lsort -dictionary [lmap inst [$block getInsts] {
-  if {![string match u_pipe_gate.* [$inst getName]]} continue
+  if {![string match u_pipe_gate.* [$inst getName]] && ![string match *.u_pipe_held_gate.* [$inst getName]]} continue
   if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} continue
   $inst getName
 }]]
 if {![llength $pipeline_gates]} {
-  error "clock report: no pipeline gate (u_pipe_gate.*)"
+  error "clock report: no pipeline gate (u_pipe_gate.* or *.u_pipe_held_gate.*)"
 }
 puts $report ""
 puts $report [format "%-32s %8s %8s %9s" gate x_um y_um slack_ps]

@@ -30,8 +30,9 @@ proc centre {inst} {
 }
 
 # sinks
-# the pipeline gate is the one gate whose output clocks region buffers; its
-# loads are the rank regions, and every other load of the port is free
+# the pipeline gate is the gate whose output clocks region buffers; its loads
+# are the rank regions, and every other load of the port is free. a level may
+# have a second, held gate beside it
 set pipeline_gates {}
 foreach inst [$block getInsts] {
   if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} continue
@@ -42,23 +43,44 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {[llength $pipeline_gates] != 1} {
-  error "trunk: [llength $pipeline_gates] gates clock region buffers, the trunk takes one"
+set held_gate ""
+if {$trunk_held_gate_pattern ne ""} {
+  foreach gate $pipeline_gates {
+    if {[string match $trunk_held_gate_pattern [$gate getName]]} {
+      set held_gate $gate
+    }
+  }
+  if {$held_gate eq ""} {
+    error "trunk: no gate matches $trunk_held_gate_pattern"
+  }
 }
-set pipeline_gate [lindex $pipeline_gates 0]
+set full_gates [lsearch -all -inline -exact -not $pipeline_gates $held_gate]
+if {[llength $full_gates] != 1} {
+  error "trunk: [llength $full_gates] gates beside the held gate clock region buffers, the trunk takes one"
+}
+set pipeline_gate [lindex $full_gates 0]
 set core_net [[$block findBTerm $trunk_clock] getNet]
-if {[[$pipeline_gate findITerm CLK] getNet] ne $core_net} {
-  error "trunk: [$pipeline_gate getName] is not on $trunk_clock"
+foreach gate $pipeline_gates {
+  if {[[$gate findITerm CLK] getNet] ne $core_net} {
+    error "trunk: [$gate getName] is not on $trunk_clock"
+  }
 }
 set gated_sinks [dict create]
+set full_tiles {}
 set free_sinks [dict create]
-foreach iterm [[[$pipeline_gate findITerm GCLK] getNet] getITerms] {
-  if {[$iterm isInputSignal]} {
-    dict lappend gated_sinks [tile_of [$iterm getInst]] $iterm
+foreach gate $pipeline_gates {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set tile [tile_of [$iterm getInst]]
+      dict lappend gated_sinks $tile $iterm
+      if {$gate eq $pipeline_gate && $tile ni $full_tiles} {
+        lappend full_tiles $tile
+      }
+    }
   }
 }
 foreach iterm [$core_net getITerms] {
-  if {[$iterm isInputSignal] && [$iterm getInst] ne $pipeline_gate} {
+  if {[$iterm isInputSignal] && [$iterm getInst] ni $pipeline_gates} {
     dict lappend free_sinks [tile_of [$iterm getInst]] $iterm
   }
 }
@@ -225,34 +247,42 @@ branch 1 $root_input [indices $columns] [indices $rows] columns
 
 # gates at the taps
 # the pipeline gate itself serves the first tile with rank regions, and a
-# copy of it each further one. the free sinks of a tile hang on a gate of the
-# same cell with its enables held high, so that the gated and free paths
+# copy of it each further one. with a held gate, the tiles of the west column
+# and those with registers of the pipeline gate keep it, and the held gate
+# and its copies serve the rest. the free sinks of a tile hang on a gate of
+# the same cell with its enables held high, so that the gated and free paths
 # cross the same cell at every corner
 set gate_master [[ord::get_db] findMaster $trunk_gate_master]
 set tie_master [[ord::get_db] findMaster $trunk_tie_master]
-set enable_net [[$pipeline_gate findITerm ENA] getNet]
-set test_net [[$pipeline_gate findITerm SE] getNet]
-set gated_net [[$pipeline_gate findITerm GCLK] getNet]
 set gated_nets {}
 set free_nets {}
 set copies 0
+set copies_of [dict create]
 dict for {tile tap_net} $taps {
   lassign $tile column row
   set tap [[driver_of $tap_net] getInst]
   lassign [$tap getLocation] tap_x tap_y
   if {[dict exists $gated_sinks $tile]} {
-    if {$copies == 0} {
-      set gate $pipeline_gate
+    set source $pipeline_gate
+    if {$held_gate ne "" && $column > 0 && $tile ni $full_tiles} {
+      set source $held_gate
+    }
+    set source_net [[$source findITerm GCLK] getNet]
+    dict incr copies_of [$source getName] 0
+    set copy [dict get $copies_of [$source getName]]
+    if {$copy == 0} {
+      set gate $source
       [$gate findITerm CLK] disconnect
-      set net $gated_net
+      set net $source_net
     } else {
-      set gate [odb::dbInst_create $block $gate_master "[$pipeline_gate getName]_$copies"]
-      [$gate findITerm ENA] connect $enable_net
-      [$gate findITerm SE] connect $test_net
-      set net [odb::dbNet_create $block "[$gated_net getName]_$copies"]
+      set gate [odb::dbInst_create $block $gate_master "[$source getName]_$copy"]
+      [$gate findITerm ENA] connect [[$source findITerm ENA] getNet]
+      [$gate findITerm SE] connect [[$source findITerm SE] getNet]
+      set net [odb::dbNet_create $block "[$source_net getName]_$copy"]
       $net setSigType CLOCK
       [$gate findITerm GCLK] connect $net
     }
+    dict incr copies_of [$source getName]
     incr copies
     $gate swapMaster $gate_master
     [$gate findITerm CLK] connect $tap_net
@@ -292,6 +322,14 @@ dict for {tile tap_net} $taps {
   }
 }
 puts "trunk: [dict size $taps] taps, [llength $trunk_nets] trunk nets, $copies pipeline gates, [llength $free_nets] free gates"
+if {$held_gate ne ""} {
+  if {![dict exists $copies_of [$held_gate getName]]} {
+    error "trunk: every tile keeps the pipeline gate, and [$held_gate getName] serves none"
+  }
+  dict for {name count} $copies_of {
+    puts "trunk: $count tiles on $name"
+  }
+}
 detailed_placement
 
 # trees below the tap gates

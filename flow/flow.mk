@@ -75,6 +75,19 @@ ir: $(BUILD)/ir/ir.txt
 ir-map: $(BUILD)/ir/ir_vdd.png
 layout-image: $(BUILD)/place_opt/layout.png
 
+# setup classes
+# endpoints under the setup target at SS by unit and rank, with the worst
+# path's ends, of CLASS_STAGE's database
+CLASS_STAGE ?= place_opt
+
+$(BUILD)/$(CLASS_STAGE)/setup_classes.txt: $(BUILD)/$(CLASS_STAGE)/$(CLASS_STAGE).odb flow/setup_classes.tcl $(SDC_FUNC)
+	CLASS_STAGE=$(CLASS_STAGE) CLASS_REPORT=$@ $(LAYOUT_ENV) $(PNR) flow/setup_classes.tcl > $(@D)/setup_classes.log 2>&1 \
+	  || { tail -20 $(@D)/setup_classes.log; exit 1; }
+	@cat $@
+
+.PHONY: setup-classes
+setup-classes: $(BUILD)/$(CLASS_STAGE)/setup_classes.txt
+
 # floorplan and scan targets of the placed design
 FLOORPLAN_CHECK := floorplan-check
 

@@ -23,6 +23,10 @@ set clock_max_skew 25
 # a level may replace the builder's tree of clk_core above the gates by a
 # trunk of its own (flow/clock_trunk.tcl)
 set clock_trunk 0
+# a level with a second pipeline gate, whose enable starts at flops alone,
+# names it here; the trunk's copies in the tiles without registers of the
+# first gate take it, and the copies near the header inputs the first one
+set trunk_held_gate_pattern ""
 # gated flops are split, clock by clock, into regions of at most this many
 # flops, each under a clock buffer of its own, keeping together the flops of
 # a chain of copies whose links are within the reach (um); each gate gets a

@@ -56,8 +56,12 @@ append note "# its budget less it, the late arrival for maximum input and minimu
 append note "# delays and the early one for the others.\n# [join $notes ".\n# "].\n"
 append note "# outputs lose the credit for the clock path that their register shares with\n"
 append note "# that register, so they read a few ps worse than the block's own timing"
+# the level's period is written out as a number, so the view needs no
+# variable of the flow
 set lines {}
 foreach line [split [string trimright $source_text] "\n"] {
+  if {[regexp {^set core_period } $line]} continue
+  set line [string map [list {$core_period} $core_period] $line]
   if {[string match "source */sdc.tcl" $line]} {
     lappend lines $note
     continue
@@ -81,7 +85,7 @@ foreach line [split [string trimright $source_text] "\n"] {
   lappend lines $line
 }
 set view_text "[join $lines \n]\n"
-foreach word {at_mean_arrival reference_pin {{*}$} sdc.tcl set_driving_cell} {
+foreach word {at_mean_arrival reference_pin {{*}$} sdc.tcl set_driving_cell core_period ::env} {
   if {[string first $word $view_text] >= 0} {
     error "views: $word is left in the $mode constraints"
   }

@@ -6,6 +6,7 @@
   logic [10:6]                    back_valid;
   logic                           pipe_enable;
   logic                           pipe_clk;
+  logic                           pipe_held_clk;
 
   logic                           rule_write;
   logic [3:0]                     rule_index;
@@ -77,12 +78,28 @@
     .gated_clk   (pipe_clk)
   );
 
+  // a level may hang the rank gates after rank 0 on a gate of their own,
+  // whose enable starts at flops alone. a header entering an empty pipe then
+  // clocks only rank 0, and the layout's copies of this gate away from the
+  // header inputs take no input port's path
+  if (HELD_PIPE_GATE) begin : g_held_gate
+    prs_clock_gate u_pipe_held_gate (
+      .clk         (clk_core),
+      .enable      (|front_valid || |back_valid || core_reset),
+      .test_enable (scan_en),
+      .gated_clk   (pipe_held_clk)
+    );
+  end else begin : g_one_gate
+    assign pipe_held_clk = pipe_clk;
+  end
+
   // ranks 0 to 5
   prs_front #(
     .PROFILE_COPIES (PROFILE_COPIES)
   ) u_front (
     .clk           (clk_core),
     .pipe_clk      (pipe_clk),
+    .pipe_held_clk (pipe_held_clk),
     .core_reset    (core_reset),
     .scan_en       (scan_en),
     .hdr_valid     (hdr_valid),
@@ -111,7 +128,7 @@
     .PROFILE_COPIES (PROFILE_COPIES)
   ) u_back (
     .clk           (clk_core),
-    .pipe_clk      (pipe_clk),
+    .pipe_clk      (pipe_held_clk),
     .core_reset    (core_reset),
     .scan_en       (scan_en),
     .rank5_valid   (rank5_valid),

@@ -6,4 +6,7 @@ package prs_level_pkg;
   // 40 chains on clk_core and one on clk_reg
   localparam int SCAN_CHAINS = 41;
 
+  // one pipeline gate above every rank gate
+  localparam bit HELD_PIPE_GATE = 1'b0;
+
 endpackage

@@ -7,4 +7,7 @@ package prs_level_pkg;
   // synthesis give at most 357 a chain
   localparam int SCAN_CHAINS = 41;
 
+  // one pipeline gate above every rank gate
+  localparam bit HELD_PIPE_GATE = 1'b0;
+
 endpackage

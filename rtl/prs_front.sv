@@ -3,6 +3,7 @@ module prs_front #(
 ) (
   input  logic                           clk,
   input  logic                           pipe_clk,
+  input  logic                           pipe_held_clk,
   input  logic                           core_reset,
   input  logic                           scan_en,
 
@@ -52,7 +53,7 @@ module prs_front #(
 
   for (genvar rank = 0; rank < RANKS; rank++) begin : g_gate
     prs_clock_gate u_gate (
-      .clk         (pipe_clk),
+      .clk         (rank == 0 ? pipe_clk : pipe_held_clk),
       .enable      (rank_enable[rank]),
       .test_enable (scan_en),
       .gated_clk   (rank_clk[rank])

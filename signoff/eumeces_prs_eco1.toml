@@ -42,10 +42,12 @@ reason = "a buffer at each SRAM clock pin, so that the pin sees a short net, and
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "833" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD = "833" }
 
 # run-time copies of the kit's views without power tables, so the required
 # estimate of 2 mW a macro is counted once

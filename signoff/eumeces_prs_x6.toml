@@ -9,10 +9,12 @@ gds = "build/eumeces_prs_x6/final/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "833" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD = "833" }
 
 # run-time copies of the kit's views without power tables, so the required
 # estimate of 2 mW a macro is counted once

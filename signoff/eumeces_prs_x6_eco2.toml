@@ -27,10 +27,12 @@ reason = "ECO 2 changes M1 to M5 and V1 to V4 only: used spare cells are cut fro
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "833" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD = "833" }
 
 # run-time copies of the kit's views without power tables, so the required
 # estimate of 2 mW a macro is counted once
