@@ -41,7 +41,7 @@ UNITS_DIR := $(BUILD)/synth_units
 
 $(UNITS_DIR)/cells_by_unit.txt: $(SYNTH_DIR)/inputs.sha
 	@mkdir -p $(@D)
-	$(SYNTH) tools/synth.tcl top $(TOP) out $(@D) kit $(KIT)/lib/NLDM units 1 period 833 \
+	$(SYNTH) tools/synth.tcl top $(TOP) out $(@D) kit $(KIT)/lib/NLDM units 1 period $(CORE_PERIOD) \
 	  logic_vt "$(SYNTH_LOGIC_VT)" macro_libs "$(MACRO_LIBS)" rtl "$(RTL)" \
 	  threads $(THREADS) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
 	cat $@
