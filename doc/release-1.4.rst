@@ -103,7 +103,7 @@ Open items
 ----------
 
 - The power target of release 1.1 stays missed at the peak: 52.10 mW outside the SRAM
-  estimate against 48.16 mW.
+  estimate against 48.16 mW. The total, 72.10 mW, is below release 1.0's 73.51 mW.
 - The port paths keep 1,573 hold buffers, and the clock skew is 61.6 ps at SS, as in
   release 1.2.
 - Sign-off's mutant check lists five survivors (29 of 30 and 16 of 20 caught, above its

@@ -86,6 +86,20 @@ split of the same build, against release 1.3:
      - 43,435
      - 43,797
 
+Targets of release 1.5
+----------------------
+
+- Mean ``clk_core`` insertion delay at most 300 ps at SS: met, 264.9 ps (release 1.3:
+  371.1 ps).
+- The 16 taps within 5 ps of each other at SS, TT and FF: met, 3.9, 2.5 and 2.1 ps, with no
+  lead taken at the taps.
+- SIGNOFF PASS in both modes at every corner, with setup at SS at least +42 ps, hold met, each
+  rail's drop within 2.4% and every flop and SRAM clock pin at most 54 ps at TT: met,
+  +68.4 ps, +3.1 ps, 1.69% and 1.77%, 46.9 and 16.6 ps.
+- Earliest to latest register at most 40 ps at SS: missed, 50.6 ps (release 1.3: 61.9 ps).
+- Hold buffers behind the header inputs at most half of release 1.3's 1,222: missed, 753.
+- Peak power at most 1% above release 1.3's 79.67 mW, the clock's classes given apart: missed,
+  81.64 mW, of which the clock takes 12.44 mW against 10.44 mW.
 
 For the chip
 ------------

@@ -86,6 +86,24 @@ composition and power split of the same build, against release 1.5:
      - 52.15%
      - 51.79% (52.53% with the spares)
 
+Targets of release 1.6
+----------------------
+
+- Spares at 1.5% to 3% of the functional placed instances, every spare function in every
+  cluster, every input tied, every output open, every flop on a stated clone and the same list
+  from placement to the final database (spare report): met, 2.77%.
+- Every core site outside the keep-out and the SRAMs within 20 um of a spare cluster: missed,
+  20.01 um at (76.68, 21.87) um.
+- Functional placed instances at most 1% above release 1.5's 43,797, less the hold buffers
+  that the traced fix removes: met, 43,347, with 526 hold buffers fewer.
+- Peak power at most 0.4 mW above release 1.5's 81.64 mW: met, 81.03 mW, of which the spare
+  cells take 0.15 mW.
+- The targets of release 1.5 apply again. Met: mean ``clk_core`` insertion delay 262.5 ps at SS
+  against 300 ps, the taps within 4.2, 2.9 and 2.2 ps against 5 ps with no lead at the taps,
+  and SIGNOFF PASS with +84.1 ps, +5.4 ps, 1.79% and 1.77%, and clock pins of 46.4 and
+  16.8 ps. Missed: the spread (52.0 ps against 40 ps), the header inputs' hold buffers (669
+  against 611) and the peak power (81.03 mW against 80.46 mW).
+
 For the chip
 ------------
 

@@ -6,8 +6,9 @@ field 0x9100 taken as a VLAN TPID at 12 and 16, which older provider bridges put
 tag (specification, section "ECO 2: TPID 0x9100"). It is a functional metal-only ECO on
 release 1.6's routed database: four spare cells of cluster 0_4 are wired in and only the 14
 changed nets are routed again, on M2 to M5. No cell of release 1.6 is added, removed, moved or
-resized, and the fill stays. ``eumeces_prs_x6`` stays release 1.6, and ``eumeces_prs`` and
-``eumeces_prs_eco1`` stay release 1.4. The four-extractor level does not get the change.
+resized, and the fill stays. Release 1.7 is for chips that need 0x9100. ``eumeces_prs_x6``
+stays release 1.6, and ``eumeces_prs`` and ``eumeces_prs_eco1`` stay release 1.4. The
+four-extractor level does not get the change.
 
 The ECO's recorded sign-off (commit b882563) gave SIGNOFF PASS in both modes at every corner,
 with the frozen figures cells_added, cells_removed, cells_resized and cells_moved all 0, setup
@@ -54,6 +55,19 @@ The masks that change are M1 to M5 and the vias V1 to V4. M6 to M9 and V5 to V8,
 layers, the placement, the pins, the outline and the clock tree are release 1.6's, as
 sign-off's frozen check shows. The LEF is release 1.6's byte for byte.
 
+Targets of release 1.7
+----------------------
+
+- No cell of release 1.6 added, removed, moved or resized, and M6 to M9 and the vias above M5
+  held: met, cells_added, cells_removed, cells_resized and cells_moved 0, 15 of 15 frozen
+  items passed, 14 nets changed.
+- Changed masks at most M1 to M5 and their vias: met, M1 to M5 and V1 to V4.
+- Setup at SS at least +42 ps, hold met and each rail's drop within 2.4%: met, +84.1 ps,
+  +5.4 ps, 1.79% and 1.77%, with no slew, capacitance or fanout violation.
+- Port arcs of the timing models within 1.0 ps of release 1.6's, the tolerance that ECO 1
+  set, and the same LEF: missed at SS, where ``hdr_data[976]`` moves by +1.43 ps (+0.90 ps at
+  TT and +0.63 ps at FF at most). The LEF is equal byte for byte.
+
 Open
 ----
 
@@ -61,5 +75,6 @@ Open
   which ECO 1 set, at SS: the header inputs ``hdr_data[976]`` and ``hdr_data[861]`` move by
   1.43 and 1.22 ps, as the nets from their input buffers to their registers pass beside the
   new wires. The chip re-times the header inputs with the new models (integration notes).
+  The miss stands in signoff/pending.
 - The spare report's reach (20.01 um against 20 um) and the derivative's three other misses of
   release 1.6 stay in signoff/pending.

@@ -163,8 +163,8 @@ Shapes of the 14 changed nets by layer, release 1.6 against the ECO:
    :alt: the used spares of cluster 0_4 and the new wires of ECO 2 over the layout
 
 The picture (``make TOP=eumeces_prs_x6_eco2 doc/x6_eco2.png``, ``flow/eco_picture.py``,
-commit bc3646c, drawn from this session's build of that commit, whose final DEFs are those of
-the release run below) compares the ECO's final DEF with release 1.6's: every component in
+commit bc3646c, drawn from a build of that commit, whose final DEFs are those of the release
+run below) compares the ECO's final DEF with release 1.6's: every component in
 the same place, and 14 nets whose connections or wiring differ. It draws the new wire by
 layer, the wire that stays on those nets in grey and the removed wire in black, over the die,
 a close view of the changed area (1.4 to 16.4 um east, 93.0 to 107.6 um north) and the used
@@ -260,9 +260,9 @@ Release 1.6's spare report gives no reach by function; its figure is the cluster
 those of its spare report below.
 
 The SLVT share is counted by the layout figures (``flow/figures.tcl``, written as
-``final/figures.txt``) over the functional placed cells and SRAMs, without the spares. The
-release 1.6 build of this session gives 0.45%, and the README's 0.4% is that figure rounded.
-Release 1.5's 1.26% came from a different build.
+``final/figures.txt``) over the functional placed cells and SRAMs, without the spares. A
+build of commit b882563 gives 0.45% for release 1.6 and for the ECO. Release 1.5's 1.26% came
+from a different build.
 
 Views
 -----
@@ -415,21 +415,23 @@ passed on its final netlist. The run's own-check lines:
    own checks failed: spare-report,view-compare            (eumeces_prs_x6_eco2)
 
 The synthesized netlists, final DEFs, final netlists and parasitics of the four designs are byte
-for byte those of this session's build of commit e676b38 and of a first run of commit 63dbe5b
-in a folder without the locked limits beside it, whose lock check therefore did not compare and
-which is not counted; the GDS files differ in their time stamps. Builds made in this session
-from clean clones of release 1.6's commit bbd21a5 (``make TOP=eumeces_prs_x6``) and release
-1.4's commit 4d6b075 (``make TOP=eumeces_prs_eco1``) give, byte for byte, the same synthesized
-netlist, final DEF, final netlist, parasitics and LEF of ``eumeces_prs_x6``, the same
-synthesized netlist, final DEF, final netlist and parasitics of ``eumeces_prs``, and the same
-final DEF, final netlist, parasitics and LEF of ECO 1. The three released designs are
+for byte those of another build of commit e676b38 and of a first run of commit 63dbe5b in a
+folder without the locked limits beside it, whose lock check therefore did not compare and
+which is not counted; the GDS files differ in their time stamps. Builds from clean clones of
+release 1.6's commit bbd21a5 (``make TOP=eumeces_prs_x6``) and release 1.4's commit 4d6b075
+(``make TOP=eumeces_prs_eco1``) give, byte for byte, the same synthesized netlist, final DEF,
+final netlist, parasitics and LEF of ``eumeces_prs_x6``, the same synthesized netlist, final
+DEF, final netlist and parasitics of ``eumeces_prs``, and the same final DEF, final netlist,
+parasitics and LEF of ECO 1. The three released designs are
 unchanged, and ECO 2 starts from release 1.6's routed database as make rebuilds it.
 
 Not done or not checked
 -----------------------
 
 - The view compare fails its 1.0 ps tolerance at SS, as above, from coupling on the header
-  inputs' nets beside the new wires. It is left at the tolerance that ECO 1 set.
+  inputs' nets beside the new wires. It is left at the tolerance that ECO 1 set and stands in
+  signoff/pending. Routing the ECO's nets with wider spacing from those nets, or keeping the
+  new wires off the tracks beside them, would bring it in; neither was tried.
 - The scratch session's last check was read for the routed nets only. Its 67 markers on the
   held copies were judged by reading their sources, and the final layout by sign-off.
 - The runs of the bench that must fail, and the locked bench on the ECO's netlist, are run by
