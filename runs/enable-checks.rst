@@ -77,3 +77,65 @@ synchronized request, so the mutant changes only the enables of the held-access 
 the port's read-word gate, and every request reloads the held registers. The new port check
 catches it from 2 of 6 random starts in a trial, and the gate check catches it from every
 start.
+
+Held pipeline gate of the 1.4 GHz grade
+---------------------------------------
+
+The grade ``eumeces_prs_x6_fast`` sets ``HELD_PIPE_GATE``, so the rank gates of ranks 1 to 11
+hang on a second pipeline gate, ``g_held_gate.u_pipe_held_gate``, whose enable is any held
+valid bit of ranks 0 to 10 or the synchronized core reset. The layout copies both pipeline
+gates, and a rank gate clone of any rank may hang below either kind of copy. The two kinds
+differ only in a cycle in which a header enters an empty pipe. The check therefore holds
+every gate named ``u_pipe_held_gate`` to the held enable and the ``u_pipe_gate`` copies to the
+full enable. A rank gate must match both kinds where they agree, shows its kind by its edges
+in the first cycle where they differ, and must keep to that kind for the rest of the run.
+A rank-0 gate must follow the full kind, and so must every rank gate of a level without the
+held gate. A held gate missing from a level that sets the parameter fails the check, as does
+one found in a level that does not. The pipeline gates are judged before the rank gates, so
+the first failure names a faulty pipeline gate rather than the rank gates it leaves without
+edges.
+
+The runs were made on the RTL of the working tree on top of commit 29a764a. The check of
+commit 29a764a was run on the workload and core-reset runs only, and the new one on all ten
+runs of each level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - check of commit 29a764a
+     - new check
+   * - ``eumeces_prs_x6_fast``
+     - fails: ``u_pipe_held_gate`` has no stated enable, and rank gates 1 to 11 see no edge
+       when the first header enters (core cycle 47894 of the workload run)
+     - passes, 60 of 62 gates, 1 rank gate below the full pipeline gate and 38 below the held one
+   * - ``eumeces_prs_x6``
+     - passes, 59 of 61 gates
+     - passes, 59 of 61 gates, 39 rank gates below the full pipeline gate
+   * - ``eumeces_prs``
+     - passes, 53 of 55 gates
+     - passes, 53 of 55 gates, 33 rank gates below the full pipeline gate
+
+.. code-block:: text
+
+   workload: enables of 12 SRAMs and 60 of 62 clock gates checked in every cycle, 39 rank gates below the full pipeline gate 1, the held one 38, not shown 0
+
+Faulty copies of the grade's RTL fail all ten runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - first failure
+   * - held gate enabled by ``hdr_valid`` alone
+     - ``BENCH FAIL workload, core cycle 4: enable of ...g_held_gate.u_pipe_held_gate.u_icg... is 0, expected 1 with rank gates enabled 111111111111``
+   * - held gate enabled by ``hdr_valid`` or the core reset
+     - ``BENCH FAIL workload, core cycle 47894: enable of ...g_held_gate.u_pipe_held_gate.u_icg... is 1, expected 0 with rank gates enabled 000000000001``
+   * - rank 0's gate on ``pipe_held_clk``
+     - ``BENCH FAIL workload, core cycle 47894: ...u_front.g_gate[0].u_gate.u_icg... saw no clock edge with only the full pipeline gate on, and rank 0 needs it``
+
+The first copy fails in the first checked cycle because it stops the rank gates' clock
+during the core reset. The workload run alone also failed with ``no held pipeline clock gate
+found`` when the grade's held gate was removed, and with ``1 held pipeline clock gates found in
+a level without one`` when the gate was kept and the parameter cleared. No faulty copy
+exercised a rank gate that changes kind during a run, and the netlists were not run.

@@ -137,7 +137,9 @@ module prs_enable_tb;
 
   import prs_model_pkg::N_EXT;
 
-  typedef enum {GATE_RANK, GATE_RULE, GATE_STAGE, GATE_ACCESS, GATE_HELD, GATE_PIPE, GATE_FREE, GATE_UNSTATED} gate_kind_t;
+  typedef enum {GATE_RANK, GATE_RULE, GATE_STAGE, GATE_ACCESS, GATE_HELD, GATE_PIPE, GATE_PIPE_HELD, GATE_FREE,
+                GATE_UNSTATED} gate_kind_t;
+  typedef enum {FOLLOWS_UNSHOWN, FOLLOWS_FULL, FOLLOWS_HELD} follows_t;
   typedef enum {OPENS_SRAM, OPENS_STAGE, OPENS_RULE, OPENS_ACCESS} opening_t;
 
   localparam int RANKS = 12;
@@ -149,7 +151,10 @@ module prs_enable_tb;
 
   gate_kind_t gate_kind [prs_probe_pkg::MAX_GATES];
   int gate_number [prs_probe_pkg::MAX_GATES];
+  follows_t rank_follows [prs_probe_pkg::MAX_GATES];
+  int follows_from [prs_probe_pkg::MAX_GATES];
   int sram_number [prs_probe_pkg::MAX_SRAMS];
+  int gate_order [$];
   bit probes_ready = 1'b0;
   bit gates_present = 1'b0;
   int gates_checked = 0;
@@ -192,8 +197,9 @@ module prs_enable_tb;
     int ranks_seen [RANKS];
     int rules_seen [16];
     int srams_seen [16];
-    int others_seen [8];
-    string kind_names [8] = '{"rank", "rule", "staged rule", "access", "held access", "pipeline", "free", "read word"};
+    int others_seen [9];
+    string kind_names [9] = '{"rank", "rule", "staged rule", "access", "held access", "pipeline", "held pipeline",
+                              "free", "read word"};
     string path;
     foreach (ranks_seen[rank]) ranks_seen[rank] = 0;
     foreach (rules_seen[rule]) rules_seen[rule] = 0;
@@ -221,8 +227,11 @@ module prs_enable_tb;
     for (int index = 0; index < prs_probe_pkg::gate_count; index++) begin
       path = prs_probe_pkg::gate_path[index];
       gate_number[index] = -1;
+      rank_follows[index] = FOLLOWS_UNSHOWN;
       if (find(path, "u_reg_port.u_held_gate") >= 0) begin
         gate_kind[index] = GATE_HELD;
+      end else if (find(path, "u_pipe_held_gate") >= 0) begin
+        gate_kind[index] = GATE_PIPE_HELD;
       end else if (find(path, "u_pipe_gate") >= 0) begin
         gate_kind[index] = GATE_PIPE;
       end else if (find(path, "clock_free_") >= 0) begin
@@ -267,7 +276,18 @@ module prs_enable_tb;
       for (int kind = GATE_STAGE; kind < GATE_PIPE; kind++)
         if (others_seen[kind] == 0) bench.fail($sformatf("no %s clock gate found", kind_names[kind]));
       if (others_seen[GATE_PIPE] == 0) bench.fail("no pipeline clock gate found");
+      if (prs_level_pkg::HELD_PIPE_GATE && others_seen[GATE_PIPE_HELD] == 0)
+        bench.fail("no held pipeline clock gate found");
+      if (!prs_level_pkg::HELD_PIPE_GATE && others_seen[GATE_PIPE_HELD] != 0)
+        bench.fail($sformatf("%0d held pipeline clock gates found in a level without one",
+                             others_seen[GATE_PIPE_HELD]));
     end
+
+    // rank gates last, so that a faulty pipeline gate is named before the rank gates it leaves without edges
+    for (int index = 0; index < prs_probe_pkg::gate_count; index++)
+      if (gate_kind[index] != GATE_RANK) gate_order.push_back(index);
+    for (int index = 0; index < prs_probe_pkg::gate_count; index++)
+      if (gate_kind[index] == GATE_RANK) gate_order.push_back(index);
     probes_ready = 1'b1;
   endfunction
 
@@ -339,6 +359,7 @@ module prs_enable_tb;
   bit core_reset_seen = 1'b0;
   bit [RANKS-1:0] rank_gate_expected = '0;
   bit pipe_gate_expected = 1'b0;
+  bit held_gate_expected = 1'b0;
   bit sram_read_expected = 1'b0;
   int core_edges = 0;
   int core_cycle = 0;
@@ -352,6 +373,7 @@ module prs_enable_tb;
     core_reset_seen = !core_sync[1];
     rank_gate_expected = {rank_valid[RANKS-2:0], bench.hdr_valid === 1'b1} | {RANKS{core_reset_seen}};
     pipe_gate_expected = |rank_gate_expected;
+    held_gate_expected = |rank_gate_expected[RANKS-1:1];
     sram_read_expected = rank_valid[SRAM_READ_RANK];
     rank_valid = {rank_valid[RANKS-2:0], bench.hdr_valid === 1'b1} & ~{RANKS{core_reset_seen}};
     core_sync = {core_sync[0], bench.rst_core_n === 1'b1};
@@ -364,14 +386,18 @@ module prs_enable_tb;
     core_edges++;
   end
 
-  // the rank gates take their clock from the pipeline gate, so each one's edges are counted cycle by cycle
+  // the rank gates take their clock from a copy of the full or the held pipeline gate, so each one's edges are
+  // counted cycle by cycle. the two differ only when a header enters an empty pipe, and there a rank gate shows
+  // which kind of copy it hangs below, and must keep to that kind for the rest of the run
   int rank_edges_before [prs_probe_pkg::MAX_GATES];
 
   // the layout clones a gate by region; the clones of one gate, and the gates of one kind and rank, must
   // agree in every cycle, and the first one seen stands for them all
   always @(negedge bench.clk_core) begin
+    int index;
     int reads;
     int rank_edges;
+    follows_t follows;
     logic enable;
     logic write;
     string path;
@@ -406,7 +432,8 @@ module prs_enable_tb;
       end
       sram_reads_at[core_cycle] = reads;
 
-      for (int index = 0; index < prs_probe_pkg::gate_count; index++) begin
+      foreach (gate_order[position]) begin
+        index = gate_order[position];
         if (gate_kind[index] == GATE_HELD || gate_kind[index] == GATE_UNSTATED) continue;
 
         // the synchronized request is known only once the register reset has crossed into clk_core
@@ -415,9 +442,27 @@ module prs_enable_tb;
         path = prs_probe_pkg::gate_path[index];
         if (gate_kind[index] == GATE_RANK) begin
           rank_edges = prs_probe_pkg::gate_edges[index] - rank_edges_before[index];
-          if (rank_edges != int'(pipe_gate_expected))
-            bench.fail($sformatf("%s saw %0d clock edges in a cycle with the pipeline gate %s", path, rank_edges,
-                                 pipe_gate_expected ? "on" : "off"));
+          if (pipe_gate_expected == held_gate_expected) begin
+            if (rank_edges != int'(pipe_gate_expected))
+              bench.fail($sformatf("%s saw %0d clock edges in a cycle with the pipeline gate %s", path, rank_edges,
+                                   pipe_gate_expected ? "on" : "off"));
+          end else begin
+            follows = rank_edges == 1 ? FOLLOWS_FULL : FOLLOWS_HELD;
+            if (follows == FOLLOWS_HELD && !prs_level_pkg::HELD_PIPE_GATE)
+              bench.fail($sformatf("%s saw %0d clock edges in a cycle with the pipeline gate on", path, rank_edges));
+            else if (rank_edges > 1)
+              bench.fail($sformatf("%s saw %0d clock edges in a cycle with only the full pipeline gate on", path,
+                                   rank_edges));
+            else if (follows == FOLLOWS_HELD && gate_number[index] == 0)
+              bench.fail($sformatf("%s saw no clock edge with only the full pipeline gate on, and rank 0 needs it",
+                                   path));
+            else if (rank_follows[index] == FOLLOWS_UNSHOWN) begin
+              rank_follows[index] = follows;
+              follows_from[index] = core_cycle;
+            end else if (rank_follows[index] != follows)
+              bench.fail($sformatf("%s saw %0d clock edges with only the full pipeline gate on, and %0d in cycle %0d",
+                                   path, rank_edges, int'(rank_follows[index] == FOLLOWS_FULL), follows_from[index]));
+          end
           if (rank_edges == 0) continue;
         end else if (prs_probe_pkg::gate_edges[index] != core_edges) begin
           bench.fail($sformatf("%s saw %0d clock edges in %0d", path, prs_probe_pkg::gate_edges[index], core_edges));
@@ -455,6 +500,10 @@ module prs_enable_tb;
             if (enable !== pipe_gate_expected)
               bench.fail($sformatf("enable of %s is %b, expected %b with rank gates enabled %b", path, enable,
                                    pipe_gate_expected, rank_gate_expected));
+          GATE_PIPE_HELD:
+            if (enable !== held_gate_expected)
+              bench.fail($sformatf("enable of %s is %b, expected %b with rank gates enabled %b", path, enable,
+                                   held_gate_expected, rank_gate_expected));
           GATE_FREE:
             if (enable !== 1'b1)
               bench.fail($sformatf("enable of %s is %b, and a gate of the free clock is always on", path, enable));
@@ -512,14 +561,21 @@ module prs_enable_tb;
     int cycles;
     int valid_cycles;
     int reads;
+    int followers [3];
     real duty;
     real reads_per_sram;
     @(bench.checks_due);
+    foreach (followers[follows]) followers[follows] = 0;
     if (!probes_ready) begin
       bench.fail("the enables were never checked");
     end else if (gates_present) begin
-      $display("%s: enables of %0d SRAMs and %0d of %0d clock gates checked in every cycle", bench.test_name,
-               prs_probe_pkg::sram_count, gates_checked, prs_probe_pkg::gate_count);
+      for (int index = 0; index < prs_probe_pkg::gate_count; index++)
+        if (gate_kind[index] == GATE_RANK) followers[rank_follows[index]]++;
+      $display("%s: enables of %0d SRAMs and %0d of %0d clock gates checked in every cycle, %0d rank gates below %s",
+               bench.test_name, prs_probe_pkg::sram_count, gates_checked, prs_probe_pkg::gate_count,
+               followers[FOLLOWS_FULL] + followers[FOLLOWS_HELD] + followers[FOLLOWS_UNSHOWN],
+               $sformatf("the full pipeline gate %0d, the held one %0d, not shown %0d", followers[FOLLOWS_FULL],
+                         followers[FOLLOWS_HELD], followers[FOLLOWS_UNSHOWN]));
     end else begin
       $display("%s: enables of %0d SRAMs checked in every cycle; no clock gate cell found, so no gate enable checked",
                bench.test_name, prs_probe_pkg::sram_count);
