@@ -140,14 +140,14 @@ if {$step eq "own"} {
   }
   write_lines $check_dir/clocks_$mode.txt $clocks
 
-  # scan_en is held in shift and has no arcs there, so it is timed last, with
-  # the case analysis released as in the model's session
-  set held_ports [lsearch -all -inline -index 0 -exact $compared_ports $scan_en_port]
-  set slacks [compared_slacks [lsearch -all -inline -index 0 -not -exact $compared_ports $scan_en_port]]
-  if {[llength $held_ports] > 0} {
+  # the shift model is written with scan_en's case analysis released, since a
+  # pin held at a constant has no arcs, so every port is timed so here too.
+  # held, scan_en leaves each scan flop only its SI arcs with the mux selected,
+  # which read a chain's first flop up to 7.5 ps apart from the model
+  if {$mode ne "func"} {
     unset_case_analysis [get_ports $scan_en_port]
-    lappend slacks {*}[compared_slacks $held_ports]
   }
+  set slacks [compared_slacks $compared_ports]
   write_lines $check_dir/own_${mode}_$corner.txt $slacks
   if {$mode ne "func"} {
     finish
