@@ -17,6 +17,10 @@ ECO_SCRIPT_eumeces_prs_x6_eco2 := eco/tpid_9100.tcl eco/eco_route.tcl eco/eco_fi
 ECO_PATCH_eumeces_prs_x6_eco2 := eco/tpid_9100.patch
 # and a file of hand-worked cases of the change, which the patched model passes
 ECO_CASES_eumeces_prs_x6_eco2 := tests/cases/tpid_9100.txt
+# a speed grade keeps its base level's pins and outline, which its own
+# checks compare
+GRADE_BASE_eumeces_prs_x6_fast := eumeces_prs_x6
+
 ECO_GOALS := all signoff own-checks gds views views-check view-compare clock-report sram-paths composition power-split
 ECO_ONLY_GOALS := view-compare
 
@@ -159,7 +163,8 @@ signoff: $(if $(ECO_PATCH),$(SYNTH_DIR)/netlist.v,$(LEVEL_DIR)/synth/netlist.v) 
 # the project's own checks of the final design: reset from unknown, the clock
 # gate and sram enables, a shift through every chain of the final netlist, the
 # floorplan targets of the placed and of the routed design, the spare report
-# of a level with spare cells, for an ECO its views against the level's, and
+# of a level with spare cells, for an ECO its views against the level's, for
+# a speed grade its LEF and timing models against its base level's, and
 # for an ECO that changes the function its cases on the patched model and every
 # run of its bench on its final netlist.
 # Every check runs whatever an earlier one gave, and the target fails at the
@@ -176,6 +181,7 @@ own-checks: $(BUILD)/final/final.v
 	  || echo "floorplan check of the final design" >> $(OWN_FAILED)
 	$(if $(SPARES),$(MAKE) --no-print-directory spare-report || echo spare-report >> $(OWN_FAILED))
 	$(if $(ECO),$(MAKE) --no-print-directory view-compare || echo view-compare >> $(OWN_FAILED))
+	$(if $(GRADE_BASE),$(MAKE) --no-print-directory grade-compare || echo grade-compare >> $(OWN_FAILED))
 	$(if $(ECO_CASES),$(MAKE) --no-print-directory model-cases CASES=$(ECO_CASES) || echo model-cases >> $(OWN_FAILED))
 	$(if $(ECO_PATCH),$(MAKE) --no-print-directory bench-netlist BENCH_NETLIST=$(BUILD)/final/final.v \
 	  || echo bench-netlist >> $(OWN_FAILED))

@@ -179,11 +179,36 @@ def interpolated(indices, model_indices, model_values):
     return result
 
 
+# the reference's breakpoints that lie within the model's range on every axis,
+# with both tables' values there; None for the model where none remain
+def common_range(indices, values, model_indices, model_values):
+    axes = sorted(indices)
+    if sorted(model_indices) != axes or not 1 <= len(axes) <= 2:
+        return indices, values, None
+    kept = {axis: [point for point in indices[axis]
+                   if model_indices[axis][0] - BREAKPOINT_TOLERANCE <= point
+                   <= model_indices[axis][-1] + BREAKPOINT_TOLERANCE] for axis in axes}
+    if any(len(kept[axis]) < 1 for axis in axes):
+        return indices, values, None
+    sizes = [len(indices[axis]) for axis in axes]
+    kept_values = []
+    for first in kept[axes[0]]:
+        row = indices[axes[0]].index(first)
+        if len(axes) == 1:
+            kept_values.append(values[row])
+            continue
+        for second in kept[axes[1]]:
+            kept_values.append(values[row * sizes[1] + indices[axes[1]].index(second)])
+    return kept, kept_values, interpolated(kept, model_indices, model_values)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reference")
     parser.add_argument("model")
     parser.add_argument("--tolerance", type=float, default=1.0, help="largest difference, in the files' time unit")
+    parser.add_argument("--report", help="state every arc's largest difference in this file, and judge only "
+                        "that both files have the same pins and arcs")
     options = parser.parse_args()
     try:
         reference = arcs(options.reference)
@@ -196,6 +221,7 @@ def main():
     worst = (0.0, "")
     compared = 0
     interpolations = []
+    stated = []
     for key, value in reference.items():
         label = " ".join(part for part in key if part)
         if key not in model:
@@ -211,12 +237,22 @@ def main():
             # tables whose breakpoints differ are compared at the reference's
             # breakpoints, the model interpolated between its own
             model_values = interpolated(indices, model_indices, model_values)
+            if options.report and model_values is None:
+                # a statement compares the breakpoints that both tables reach
+                indices, values, model_values = common_range(indices, values, *model[key])
             if model_values is None or len(model_values) != len(values):
                 faults.append(f"other breakpoints in the model, outside its range: {label}")
                 continue
             interpolations.append(label)
         differences = [model_value - reference_value for reference_value, model_value in zip(values, model_values)]
         largest = max(differences, key=abs)
+        position = differences.index(largest)
+        stated.append(f"{label}\t{len(values)}\t{values[position]:.2f}\t{model_values[position]:.2f}\t{largest:+.2f}")
+        if options.report:
+            compared += 1
+            if abs(largest) > abs(worst[0]):
+                worst = (largest, label)
+            continue
         if key[2] in CLOCK_FIGURES:
             if abs(largest) > options.tolerance:
                 print(f"liberty compare: note {label}: {largest:+.2f}, not judged")
@@ -231,10 +267,22 @@ def main():
         if key not in reference:
             faults.append(f"not in the reference: {' '.join(part for part in key if part)}")
 
-    print(f"liberty compare: {options.model} against {options.reference}: {compared} port arc tables compared, "
-          f"worst difference {worst[0]:+.2f} ({worst[1] or 'none'}), tolerance {options.tolerance}")
-    for label in interpolations:
-        print(f"liberty compare: other breakpoints in the model, compared at the reference's by interpolation: {label}")
+    if options.report:
+        with open(options.report, "w") as file:
+            file.write("arc\tpoints\treference\tmodel\tdifference\n")
+            file.write("\n".join(stated) + "\n")
+        print(f"liberty compare: {options.model} against {options.reference}: {compared} tables stated in "
+              f"{options.report}, largest difference {worst[0]:+.2f} ({worst[1] or 'none'})")
+    else:
+        print(f"liberty compare: {options.model} against {options.reference}: {compared} port arc tables compared, "
+              f"worst difference {worst[0]:+.2f} ({worst[1] or 'none'}), tolerance {options.tolerance}")
+    if options.report:
+        print(f"liberty compare: {len(interpolations)} tables with other breakpoints, compared at the reference's "
+              f"by interpolation where both reach")
+    else:
+        for label in interpolations:
+            print(f"liberty compare: other breakpoints in the model, compared at the reference's by interpolation: "
+                  f"{label}")
     for fault in faults[:20]:
         print(f"liberty compare: {fault}")
     if len(faults) > 20:

@@ -190,7 +190,7 @@ proc clock_class {inst below} {
     return trunk
   } elseif {[string match clock_tap_* $name]} {
     return tap
-  } elseif {$gate && [string match u_pipe_gate.* $name]} {
+  } elseif {$gate && ([string match u_pipe_gate.* $name] || [string match *.u_pipe_held_gate.* $name])} {
     return "pipeline gate"
   } elseif {[string match clock_free_* $name]} {
     return "free gate"

@@ -146,6 +146,31 @@ view-compare: $(filter %.lib %.lef,$(VIEW_FILES)) $(LEVEL_VIEWS) checks/compare_
 	else echo "view compare: LEF differs"; failed=1; fi; \
 	test $$failed -eq 0
 
+# a speed grade's views against its base level's: the same LEF but for the
+# macro name, and every port arc of each timing model stated against the
+# base's at the same corner, since the grade's timing differs by design
+GRADE_BASE := $(GRADE_BASE_$(TOP))
+BASE_VIEWS := $(if $(GRADE_BASE),$(subst $(TOP),$(GRADE_BASE),$(filter %.lib %.lef,$(VIEW_FILES))))
+GRADE_COMPARE_DIR := $(BUILD)/grade_compare
+
+ifneq ($(GRADE_BASE),)
+$(BASE_VIEWS): FORCE
+	@$(MAKE) --no-print-directory TOP=$(GRADE_BASE) $@
+endif
+
+.PHONY: grade-compare
+grade-compare: $(filter %.lib %.lef,$(VIEW_FILES)) $(BASE_VIEWS) checks/compare_liberty.py
+	@test -n "$(GRADE_BASE)" || { echo "grade compare: $(TOP) has no base level"; exit 1; }
+	@mkdir -p $(GRADE_COMPARE_DIR)
+	@failed=0; for model in $(notdir $(filter %.lib,$(VIEW_FILES))); do \
+	  python3 checks/compare_liberty.py --report $(GRADE_COMPARE_DIR)/$${model%.lib}.tsv \
+	    $(dir $(firstword $(BASE_VIEWS)))$(GRADE_BASE)_$${model#$(TOP)_} $(VIEW_DIR)/$$model || failed=1; \
+	done; \
+	if sed 's/\b$(TOP)\b/$(GRADE_BASE)/g' $(VIEW_DIR)/$(TOP).lef | cmp -s - $(filter %.lef,$(BASE_VIEWS)); then \
+	  echo "grade compare: LEF equal to $(GRADE_BASE)'s but for the macro name"; \
+	else echo "grade compare: LEF differs from $(GRADE_BASE)'s"; failed=1; fi; \
+	test $$failed -eq 0
+
 # read-back of the views
 # the block's own timing of some ports on the routed database, functional at
 # SS and shift at every corner, then at each corner the netlist with its
