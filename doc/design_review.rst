@@ -12,7 +12,8 @@ specification was then reviewed from the requirements and the specification alon
 layout of the derivative, which added cases X1 to X5. The clock trunk of the derivative
 (release 1.5) was reviewed from the requirements, the plan and the project's records, which
 added cases T1 to T5, its spare cells (release 1.6) the same way, which added cases P1 to
-P5, and ECO 2 (release 1.7) the same way, which added cases E1 to E5. Every fault below
+P5, ECO 2 (release 1.7) the same way, which added cases E1 to E5, and the speed grade at
+1.4 GHz (release 1.8) the same way, which added cases G1 to G5. Every fault below
 changed the plan, and each names the bench run (``+test=NAME`` of the top-level testbench),
 check or flow run that covers it.
 
@@ -404,3 +405,74 @@ through it. Each fault below changed the plan.
        used spare is named with its function and net, and each cluster's used-up functions
        and the reach of each function from the spares left are listed.
      - the spare report on the ECO's final database, seen to fail once on a bad input
+
+Speed grade of the derivative
+-----------------------------
+
+The speed grade (``eumeces_prs_x6_fast``, release 1.8) runs the derivative at 714 ps on the
+same outline, pins, SRAM places, grid, trunk and spares. It was reviewed from the
+requirements, the plan, the derivative's locked limits and the project's records, with the
+clock-gating enables at reset and at the first header, both modes' constraints, the
+floorplan check, the views' rules and the budgets worked through it. Each fault below changed
+the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The pipeline gate's enable is ``hdr_valid`` or a held valid bit or the core reset,
+       and every rank gate opens during the core reset. With the copies away from the header
+       inputs on the held valid bits alone, release 1.6 clocks
+       ``u_back.rank7_window[661]`` in the first cycle after the reset clears the valid bits
+       and the grade does not, so equivalence fails at every rank register outside the west
+       column.
+     - high
+     - The copies away from the header inputs take the held valid bits or the synchronized
+       core reset, both from flops. For rank k of at least 1 their product with the rank
+       gate's enable is the rank gate's own enable, so every register's gated clock is
+       unchanged. In the RTL the rank gates after rank 0 hang on a held pipeline gate
+       (``HELD_PIPE_GATE`` of the level's package).
+     - sign-off's equivalence and RTL checks on the grade, and the testbench's core-reset run
+   * - G2
+     - The enable check holds every copy of the pipeline gate to the full enable and every
+       rank gate to that many edges. When a header enters an empty pipe, the held copies
+       are off by design and their rank gates see no edge, so the check fails on a correct
+       netlist.
+     - medium
+     - The check holds the copies of the pipeline gate to the full enable and those of the
+       held gate to a held valid bit or the reset, and counts each rank gate's edges against
+       the kind of copy above it. The registers' gated clocks are left to equivalence.
+     - the enable check on the grade's RTL and final netlist, seen to fail on copies whose
+       held gate takes ``hdr_valid`` alone
+   * - G3
+     - The shift constraints bound both reset inputs and four register-port crossings by
+       833 ps, and the grade's limits bound them by 714 ps, so sign-off's constraint check
+       fails in the shift mode if only the functional file takes the level's period.
+     - medium
+     - Both modes' crossing and reset bounds take the level's core period.
+     - sign-off's constraint check in both modes
+   * - G4
+     - The floorplan check caps the placed cells and SRAMs at 48% of the 18,671.6 um2 outside
+       the keep-out (8,962 um2). Release 1.6 places 8,884 um2, so the grade may grow by
+       78 um2, while the plan allowed 5% more instances, about 430 um2.
+     - medium
+     - The placed area budget of 8,962 um2 replaces the instance target. SLVT swaps come
+       before upsizing, and the first synthesis and placement are judged against the budget
+       before anything else.
+     - the floorplan check at placement repair, in CI
+   * - G5
+     - The SDC views were the constraint files copied line for line, so a period variable
+       would reach the released views, and an own file of the grade would leave its views at
+       833 ps.
+     - low
+     - The view writer takes the level's constraints and writes the level's period as a
+       number, and the released designs' SDC views are compared byte for byte with their
+       releases'.
+     - the views check of the grade at 714 ps, and the byte comparison of the released SDC
+       views in the release run

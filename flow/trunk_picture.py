@@ -18,7 +18,7 @@ SRAM_COLOUR = "#f2f2f2"
 
 TRUNK_BUFFER = re.compile(r"^clock_trunk_")
 TAP_BUFFER = re.compile(r"^clock_tap_")
-TAP_GATE = re.compile(r"^(u_pipe_gate\.u_icg(_\d+)?|clock_free_\d+_\d+)$")
+TAP_GATE = re.compile(r"^((g_held_gate\.u_pipe_held_gate|u_pipe_gate)\.u_icg(_\d+)?|clock_free_\d+_\d+)$")
 REGION_BUFFER = re.compile(r"^clock_region_")
 TREE_BUFFER = re.compile(r"^clkbuf_")
 SRAM_FEED = re.compile(r"_clock\d+$")

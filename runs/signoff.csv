@@ -79,3 +79,23 @@ eumeces_prs_x6_eco2,synth_cells,33758
 eumeces_prs_x6_eco2,throughput_gpps,1.20048
 eumeces_prs_x6_eco2,timed_endpoints,60920
 eumeces_prs_x6_eco2,wire_length_um,474065
+eumeces_prs_x6_fast,bench_extractors,6
+eumeces_prs_x6_fast,bench_headers_per_cycle,1
+eumeces_prs_x6_fast,bench_latency_cycles,12
+eumeces_prs_x6_fast,bench_peak_end_ns,36842.4
+eumeces_prs_x6_fast,bench_peak_start_ns,33995.3
+eumeces_prs_x6_fast,cell_area_um2,8993.41
+eumeces_prs_x6_fast,core_area_um2,19071.6
+eumeces_prs_x6_fast,die_area_um2,19675.3
+eumeces_prs_x6_fast,die_aspect,1.19621
+eumeces_prs_x6_fast,excepted_endpoints,324
+eumeces_prs_x6_fast,exceptions,26
+eumeces_prs_x6_fast,hold_slack_ns,0.010104
+eumeces_prs_x6_fast,max_delays_ns,0.714
+eumeces_prs_x6_fast,period_ns,0.714
+eumeces_prs_x6_fast,power_mw,95.0379
+eumeces_prs_x6_fast,setup_slack_ns,0.059091
+eumeces_prs_x6_fast,synth_cells,33869
+eumeces_prs_x6_fast,throughput_gpps,1.40056
+eumeces_prs_x6_fast,timed_endpoints,60914
+eumeces_prs_x6_fast,wire_length_um,479195
