@@ -543,6 +543,104 @@ shorter at FF. The insertion delay to the latest sink, by which a chip balances 
 moves by at most 0.01 ps. The views are built by ``make TOP=eumeces_prs_eco1 views`` into
 ``build/eumeces_prs_eco1/views`` under the names of the table above.
 
+Speed grade at 1.4 GHz
+----------------------
+
+``eumeces_prs_x6_fast`` (release 1.8) is the derivative clocked at 714 ps for a bin of the
+chip whose pipes run at 1.4 GHz (specification, section "Speed grade at 1.4 GHz"). It takes
+the derivative's place on the chip's floorplan. Its LEF is release 1.6's but for the macro
+name, so the pins, pin order, outline, blockages and straps are those of the section
+"Derivative with six extractors", and so are the bumps and the sense line at (60, 60) um. Its
+function is release 1.6's, so it does not take 0x9100 as a TPID. Figures here come from its
+recorded sign-off (commit cbb39e5) and from the flow's reports of the same build.
+
+Its views are built into ``build/eumeces_prs_x6_fast/views`` by ``make
+TOP=eumeces_prs_x6_fast views``, under the level's name: ``eumeces_prs_x6_fast.gds``,
+``eumeces_prs_x6_fast.lef``, the timing models ``eumeces_prs_x6_fast_SS.lib``, ``_TT.lib``
+and ``_FF.lib`` of the functional mode and ``eumeces_prs_x6_fast_shift_SS.lib``, ``_TT.lib``
+and ``_FF.lib`` of the shift mode, the netlist with scan ``eumeces_prs_x6_fast.v`` and its
+chain file ``eumeces_prs_x6_fast_chains.txt``, the parasitics ``eumeces_prs_x6_fast_SS.spef``,
+``_TT.spef`` and ``_FF.spef``, the constraints ``eumeces_prs_x6_fast_func_SS.sdc`` to
+``eumeces_prs_x6_fast_shift_FF.sdc`` and the spare map ``eumeces_prs_x6_fast_spares.csv``.
+Its bump assignment is ``doc/bumps_x6_fast.csv`` and its peak-load map
+``doc/ir_map_x6_fast.png``. The scan ports and chain count are the derivative's, and the
+chain file gives the grade's own order, since the chains are stitched on its placement. The
+views check passes at SS, TT and FF in both modes.
+
+``clk_core`` runs at 714 ps and ``clk_reg`` at 5 ns, both at 10 ns in the shift mode. The
+trunk and the west column's early aim are the derivative's, and the insertion delays of
+``clk_core`` lie within 3 ps of release 1.6's (``make clock-report``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core`` at
+     - SS
+     - TT
+     - FF
+   * - mean insertion delay
+     - 265.4 ps
+     - 196.5 ps
+     - 158.3 ps
+   * - spread, earliest to latest register
+     - 58.4 ps
+     - 40.2 ps
+     - 31.1 ps
+   * - release 1.6, mean and spread
+     - 262.5 and 52.0 ps
+     - 194.9 and 37.9 ps
+     - 157.5 and 30.9 ps
+
+The port registers lie within 24.7 ps of the mean at SS, inside sign-off's window of 35.7 ps
+(5% of the period). The port delays are the absolute ones of the section "Port timing", so at
+714 ps an input keeps 384 ps of the cycle to its port register and an output 339 ps after
+its register. The block's worst setup path runs from ``hdr_valid`` to the enable of the
+pipeline gate's west copy (``u_pipe_gate.u_icg``), at +59.1 ps at SS.
+
+The timing models are written at 714 ps, and their arcs differ from release 1.6's. ``make
+TOP=eumeces_prs_x6_fast grade-compare`` states every port arc of the six models against
+release 1.6's at the same corner (``build/eumeces_prs_x6_fast/grade_compare/*.tsv``) and
+checks that the LEF equals release 1.6's but for the macro name. A chip timed with the
+derivative must re-time every copy of the grade with the grade's models. The minimum period
+of ``clk_core`` in the SS model is 650.0 ps (release 1.6: 752.6 ps).
+
+Hold repair at FF places 3,788 hold buffers (release 1.6: 3,080), of which 1,073 stand on
+port paths (708) and 1,030 of those behind the header inputs (669). The models' input arcs
+carry their delay. Flops and clock cells are LVT, and 3.77% of the cells are SLVT (release 1.6: 0.45%)
+against the chip's leakage budget of 25%. The block leaks 0.069 mW at TT, the power corner.
+
+Power and drop follow the rules of the section "Power and drop". The SRAM estimate is
+2.34 mW a macro, one read every 714 ps at the energy of a read at 833 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``eumeces_prs_x6_fast``, at the peak
+     - at 1.25 times
+   * - power of one block
+     - 95.04 mW
+     - 118.8 mW
+   * - of it the SRAM estimate
+     - 28.08 mW
+     - 35.1 mW
+   * - worst drop, VDD
+     - 13.9 mV (1.98%)
+     - 17.3 mV, leaving 3.7 mV
+   * - worst drop, VSS
+     - 14.3 mV (2.04%)
+     - 17.9 mV, leaving 3.1 mV
+   * - eight copies
+     - 760 mW (225 mW SRAM estimate)
+     - 950 mW (281 mW)
+
+The clock classes of ``make power-split`` take 13.38 mW of the peak (release 1.6:
+11.75 mW). The worst VDD point lies at
+layout table 5's SRAM, and the worst VSS point at template 3's. The
+grade leaves the chip 3.1 mV of the 21 mV above M9 on its worse rail, against 5.4 mV with
+release 1.6, so a chip that shared the limit out by release 1.6's figures must do so again
+for the grade.
+
 Estimates and what was not checked
 ----------------------------------
 
@@ -550,6 +648,13 @@ Estimates and what was not checked
   (1.60 late, 0.66 early), so every path through them is an estimate.
 - SRAM power is the required estimate of 2 mW a macro at the peak rate, and the IR drop rests
   on it.
+- The speed grade's SRAM estimate is that figure scaled to one read every 714 ps (2.34 mW a
+  macro). Its timing models, SRAM paths, power and drop rest on the same typical-only views
+  and estimate, so they are estimates too.
+- ``make TOP=eumeces_prs_x6_fast grade-compare`` states the grade's port arcs against release
+  1.6's and judges only that both models have the same pins and arcs.
+- The grade's figures are those of its recorded sign-off of commit cbb39e5, which the release
+  run of commit 10694ed repeated in every recorded figure.
 - The SRAMs are black boxes in DRC and LVS, taken at their LEF pins.
 - The DRC deck samples 42 of the die's 208 windows.
 - The shift models are compared at the scan ports only. Their other arcs are those of the

@@ -964,3 +964,91 @@ NOR2(NAND2(QN13, QN14), QN15), which drops bit 12, so the compare takes 0x8100, 
 259.5 ps at 16. The ECO's recorded sign-off (commit b882563) gives +84.1 ps of setup at SS,
 +5.4 ps of hold at FF, 81.03 mW at the peak window and 12.51 and 12.40 mV of drop, the
 figures of release 1.6.
+
+Speed grade at 1.4 GHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+A faster bin of the chip runs its pipes at 1.4 GHz, so that recirculated and mirrored packets
+find parser slots above line rate. Release 1.8 adds the level ``eumeces_prs_x6_fast`` for it,
+the derivative clocked at 714 ps. One header a cycle is then 1.40 Gpps, 18% above the 1.19
+Gpps of 800 Gb/s. Function (release 1.6's, without ECO 2's TPID), the six extractors, the
+latency of 12 cycles, ports, pins, outline, SRAM places, grid, clock trunk and spare array
+are the derivative's, so the grade takes the derivative's place on the chip's floorplan. Only
+its timing, cells and power differ. ``eumeces_prs_x6`` stays release 1.6,
+``eumeces_prs_x6_eco2`` release 1.7, and ``eumeces_prs`` and ``eumeces_prs_eco1`` release
+1.4. The released levels' synthesized netlists, final DEFs, netlists, parasitics, LEFs and
+SDC views build byte for byte as before the grade (commit 448667e).
+
+``clk_core`` runs at 714 ps and ``clk_reg`` at 5 ns, with 25 ps of setup and 8 ps of hold
+uncertainty and 5% on-chip variation, setup at SS and hold at FF. The shift mode keeps 10 ns
+on both clocks. The port delays stay absolute (``hdr_*`` 330 ps in, ``key_*`` 375 ps out,
+``reg_*`` 2.5 ns), because the header FIFO's launch and the wire to the match stage do not
+shrink with the period, so an input keeps 384 ps to its port register and an output 339 ps
+after its register, both from the mean arrival. The shift constraints bound the same
+synchronizers as the functional ones, so in both modes every crossing and both reset inputs
+are bounded by 714 ps. Both modes' constraints take the period from the level
+(``CORE_PERIOD``), and the views write it as a number, so that every SDC view stands alone
+and the released levels' are unchanged.
+
+The enable of release 1.6's pipeline gate has +98.8 ps of slack at 833 ps, which leaves about
+-20 ps at 714 ps on the path from ``hdr_valid``, 330 ps into the cycle on the west edge, to
+the gate's copies across the die. Only rank 0's registers need the clock in the cycle in
+which a header arrives. The level's package sets ``HELD_PIPE_GATE``, which the released
+levels leave off, and the rank gates of ranks 1 to 11 then hang on a held pipeline gate
+(``g_held_gate.u_pipe_held_gate``) beside ``u_pipe_gate``. Its enable is any held valid bit
+of ranks 0 to 10 or the synchronized core reset, so it starts at flops. The reset term must
+stay, because every rank gate opens during the core reset. For rank k of at least 1 the held
+enable ANDed with the rank gate's own enable (valid of rank k-1, or reset) is that own
+enable, so every register's gated clock is the derivative's in every cycle, and sign-off's
+equivalence proves it. The trunk gives a copy of ``u_pipe_gate`` to each tile of the west
+column and to any other tile that holds rank-0 registers, and a copy of the held gate to
+every other tile. The enable check holds the copies of ``u_pipe_gate`` to the full enable and
+the held copies to a held valid bit or the reset. A rank gate shows which kind of copy it
+hangs below by its edges when a header enters an empty pipe and must keep to that kind for
+the rest of the run, and a rank-0 gate must follow the full enable.
+
+Flops and clock cells stay LVT. Repair may use SLVT up to the chip's leakage budget of 25% of
+cells, and the floorplan check fails above it. Outline, SRAMs and keep-out stay, so the
+check's band of 46% within 2 points caps the placed cells and SRAMs at 8,962 um2 at placement
+repair (48% of the 18,671.6 um2 outside the keep-out), and a threshold swap, which keeps the
+footprint, comes before upsizing. The SRAM estimate counts one read every 714 ps at the
+energy of a read at 833 ps, 2.34 mW a macro and 28.08 mW for the twelve.
+
+The first full run met every target. The template read's parallel anchor sums were not built,
+and the derivative's SLVT and sizing settings are kept. The recorded sign-off of commit
+cbb39e5 gave SIGNOFF PASS, and the placed and final figures below are the flow's reports of
+the same build. Release 1.6's come from its recorded sign-off (design commit 47e8063) and,
+for the placed area and the SLVT share, from builds that repeat it byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (limit of the grade)
+     - ``eumeces_prs_x6_fast``
+     - release 1.6
+   * - setup at SS, functional (35.7 ps, 5% of the period)
+     - +59.1 ps
+     - +84.1 ps
+   * - hold at FF (met)
+     - +10.1 ps
+     - +5.4 ps
+   * - throughput at latency 12 (1.39 Gpps)
+     - 1.4006 Gpps
+     - 1.2005 Gpps
+   * - placed cells and SRAMs at placement repair (8,962 um2)
+     - 8,945.5 um2
+     - 8,883.6 um2
+   * - SLVT share of cells, final (25%)
+     - 3.77%
+     - 0.45%
+   * - power at the peak window, SRAM estimate
+     - 95.04 mW, 28.08 mW
+     - 81.03 mW, 24.0 mW
+   * - worst drop at the peak, VDD and VSS (2.4%)
+     - 13.9 mV (1.98%), 14.3 mV (2.04%)
+     - 12.51 mV (1.79%), 12.40 mV (1.77%)
+
+The worst setup path runs from ``hdr_valid`` to the enable of ``u_pipe_gate``'s west copy,
+whose enable has 56.0 ps at SS by the clock report, while the held copies have 140.0 to 235.9
+ps. Paths through the SRAMs and the SRAM power rest on the SRAMs' typical view and the
+required estimate, so they are estimates.

@@ -609,6 +609,39 @@ runs are listed below the table.
      - 8,912 with the spares
      - 43,347, and 1,200 spares, 4 of them used
 
+   * - :doc:`speed-grade` (first placement at 714 ps)
+     - 448667e
+     - placement repair of ``eumeces_prs_x6_fast``, 8,945.5 um2 of cells and SRAMs against 8,962
+     - +34
+     - 0
+     - not timed
+     - not routed
+     - n/a
+     - 8,048.5
+     - 37,885, and 1,200 spares
+
+   * - :doc:`speed-grade`
+     - cbb39e5
+     - sign-off PASS of the grade, both modes, every corner (recorded)
+     - +59.1 (SS, sign-off)
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0 beyond stock rules
+     - 8,855.6
+     - 44,546, and 1,200 spares
+
+   * - :doc:`speed-grade` (release run of 1.8)
+     - 10694ed
+     - sign-off PASS of the three levels, ECO 1 and ECO 2 with the release bars, every record check 22 of 22
+     - +59.1 (SS, grade)
+     - 0
+     - +10.1 (FF, grade)
+     - 0
+     - 0 beyond stock rules
+     - 8,855.6 (grade)
+     - 44,546, and 1,200 spares (grade)
+
 .. toctree::
    :hidden:
 
@@ -639,3 +672,4 @@ runs are listed below the table.
    clock-trunk
    spare-cells
    eco2
+   speed-grade
