@@ -1016,8 +1016,8 @@ energy of a read at 833 ps, 2.34 mW a macro and 28.08 mW for the twelve.
 
 The first full run met every target. The template read's parallel anchor sums were not built,
 and the derivative's SLVT and sizing settings are kept. The recorded sign-off of commit
-cbb39e5 gave SIGNOFF PASS, and the placed and final figures below are the flow's reports of
-the same build. Release 1.6's come from its recorded sign-off (design commit 47e8063) and,
+cbb39e5 gave SIGNOFF PASS, and the release run of commit 10694ed repeated every recorded
+figure. The placed and final figures below are the flow's reports of the same build. Release 1.6's come from its recorded sign-off (design commit 47e8063) and,
 for the placed area and the SLVT share, from builds that repeat it byte for byte.
 
 .. list-table::
