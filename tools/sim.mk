@@ -83,6 +83,19 @@ enable-check: $(CELL_MODELS) $(ENABLE_NETLIST)
 	  else grep -h "enables of" $$log; fi; \
 	done; test $$failed -eq 0
 
+# l4 walk
+# hand-made stacks at every L4 place and fit boundary, and random headers,
+# against the reference model, on the rtl or on L4_NETLIST
+L4_NETLIST ?=
+L4_LOG = $(CHECKS_DIR)/l4_$(if $(L4_NETLIST),$(basename $(notdir $(L4_NETLIST))),rtl).log
+L4_SOURCES = $(if $(L4_NETLIST),$(L4_NETLIST) $(LEVEL_PACKAGE),$(RTL)) $(DESIGN_MODEL) tb/prs_l4_tb.sv
+L4_PASS := ^l4 check: [1-9][0-9]* headers, 0 errors
+L4_PLUSARGS ?=
+
+.PHONY: l4-check
+l4-check: $(CELL_MODELS) $(L4_NETLIST)
+	$(call run_check,$(L4_LOG),$(L4_SOURCES) --top prs_l4_tb +period_ns=$(ENABLE_PERIOD) $(L4_PLUSARGS),$(L4_PASS))
+
 # sign-off bench on a netlist
 # the netlist is taken as it stands, so that a bench run never starts a layout
 # build. give BENCH_DIR for other sources, or their logs replace the design's
