@@ -161,12 +161,12 @@ signoff: $(if $(ECO_PATCH),$(SYNTH_DIR)/netlist.v,$(LEVEL_DIR)/synth/netlist.v) 
 	$(MAKE) --no-print-directory own-checks
 
 # the project's own checks of the final design: reset from unknown, the clock
-# gate and sram enables, a shift through every chain of the final netlist, the
-# floorplan targets of the placed and of the routed design, the spare report
-# of a level with spare cells, for an ECO its views against the level's, for
-# a speed grade its LEF and timing models against its base level's, and
-# for an ECO that changes the function its cases on the patched model and every
-# run of its bench on its final netlist.
+# gate and sram enables, the L4 walk against the model, a shift through every
+# chain of the final netlist, the floorplan targets of the placed and of the
+# routed design, the spare report of a level with spare cells, for an ECO its
+# views against the level's, for a speed grade its LEF and timing models
+# against its base level's, and for an ECO that changes the function its cases
+# on the patched model and every run of its bench on its final netlist.
 # Every check runs whatever an earlier one gave, and the target fails at the
 # end, naming each check that failed
 OWN_FAILED = $(BUILD)/own-checks.failed
@@ -174,6 +174,7 @@ own-checks: $(BUILD)/final/final.v
 	@rm -f $(OWN_FAILED)
 	$(MAKE) --no-print-directory reset-check RESET_NETLIST=$(BUILD)/final/final.v || echo reset-check >> $(OWN_FAILED)
 	$(MAKE) --no-print-directory enable-check ENABLE_NETLIST=$(BUILD)/final/final.v || echo enable-check >> $(OWN_FAILED)
+	$(MAKE) --no-print-directory l4-check L4_NETLIST=$(BUILD)/final/final.v || echo l4-check >> $(OWN_FAILED)
 	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(BUILD)/final/final.v SCAN_CHAINS=$(CHAIN_ORDER) \
 	  || echo scan-check >> $(OWN_FAILED)
 	$(MAKE) --no-print-directory TOP=$(TOP) floorplan-check || echo floorplan-check >> $(OWN_FAILED)
@@ -191,7 +192,7 @@ own-checks: $(BUILD)/final/final.v
 # ci
 # steps run in order and stop at the first failure, since later ones read
 # what earlier ones build
-CI_STEPS ?= bench enable-check reset-check $(PLACED_STAGE) placed-checks $(EQUIV_STEP) early $(FLOORPLAN_CHECK) scan-check
+CI_STEPS ?= bench enable-check l4-check reset-check $(PLACED_STAGE) placed-checks $(EQUIV_STEP) early $(FLOORPLAN_CHECK) scan-check
 
 ci:
 	@passed=0; failed=0; left="$(CI_STEPS)"; \
