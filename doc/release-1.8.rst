@@ -87,5 +87,10 @@ Open
 - The grade has 708 more hold buffers than release 1.6. The held gate puts rank 0's
   registers and later ranks' into regions of their own, which is the likely cause on the
   window's copies; the counts were not worked on.
+- Sign-off's mutant check leaves five survivors on the grade, the derivative's four, which
+  the enable check catches, and one on the TCP data offset (taken from 4), which the
+  locked testbench never sends. The project's L4 walk (``make l4-check``), added after the
+  release commit in commits up to 1646182, catches it and passes on the five released final
+  netlists (run record "Speed grade").
 - The release 1.6 misses of the derivative (register spread, header hold buffers, peak power
   against release 1.3, spare reach) and ECO 2's model comparison stay in signoff/pending.

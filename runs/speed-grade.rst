@@ -249,6 +249,27 @@ files for ECO 1, which has no synthesis of its own). The GDS files differ in the
 stamps only. The grade's files from the release run equal those of the recorded sign-off's
 build, and its shift SDC views bound the crossings by 714 ps.
 
+Mutants
+-------
+
+Sign-off's mutant check passes on the grade with 28 of 30 and 17 of 20 caught. Four survivors
+are those of the derivative, which the enable check catches. The fifth is new to the grade's
+draw:
+
+.. code-block:: text
+
+   survivor 28 (all): rtl/prs_parser.sv:190: bit 0 of a constant inverted in 'upper_nibble(rank0_window, 46 + 4 * place) >= 4'd5', in the logic of u_front.u_parser.data_offset_ok
+
+The mutant takes a TCP data offset of 4 as valid. The locked testbench never sends one, so a
+testbench of the project's own (``tb/prs_l4_tb.sv``, ``make l4-check``, commit 1646182 and
+the two before it) now walks every TCP data offset and IPv4 IHL at every L3 and L4 place and
+fit boundary, with random headers and programmed tables, against the reference model. It
+passes on the RTL of all three levels (29,115 headers, 29,127 on the four-extractor level)
+and on the five final netlists of the release run, and fails on the survivor with 842 errors
+and on three other L4 mutants of ``prs_parser.sv`` with 304 to 1,670 errors, each in a scratch
+copy of the RTL. CI runs it on the RTL of each level, and the own checks of ``make signoff``
+on each final netlist. The release run of commit 10694ed came before it.
+
 What failed or was not checked
 ------------------------------
 

@@ -86,7 +86,7 @@ runs](runs/index.rst).
 - ECO 2's timing models move by up to 1.43 ps at SS against 1.0 ps, so the chip re-times the header inputs with them (release 1.7).
 - ECO 2's bench runs that must fail, and the locked bench on its netlist, are run by hand (release 1.7).
 - The four-extractor level draws 52.10 mW outside the SRAM estimate at the peak against the 48.16 mW asked in release 1.1 (release 1.4).
-- Sign-off's mutant check leaves four survivors on the derivative and five on the four-extractor level, which the project's enable check catches (releases 1.3 and 1.4).
+- Sign-off's mutant check leaves four survivors on the derivative and five on the four-extractor level, which the project's enable check catches (releases 1.3 and 1.4), and five on the grade, the fifth (a TCP data offset of 4 taken as valid) caught by the project's L4 walk (release 1.8).
 - The M8 and M9 straps cover 30% of each layer for each net, not the planned 45%, under the kit's rules (release 1.4).
 - At 1.25 times the peak the block's drop leaves 5.4 mV (derivative), 3.1 mV (grade) and 4.7 mV (four-extractor level) of the 21 mV for the package and the chip (integration notes).
 - The grade's farthest core site lies 20.01 um from a spare cluster's centre against 20 um, the derivative's array kept (release 1.8).
@@ -125,7 +125,7 @@ with the DejaVu fonts (hand-off pictures), make and Tcl.
 
 The test command is `make ci` (run by `.ci/run`, which installs make, Tcl, Python and patch).
 It runs the three levels side by side at 4 threads each: sign-off's bench, coverage and mutant
-checks, the enable and reset checks, the flow through placement repair with its placed checks,
+checks, the enable, L4 walk and reset checks, the flow through placement repair with its placed checks,
 equivalence of the placed netlist with the RTL, early sign-off, and the floorplan and scan
 checks. A clean clone of commit 3d0d51e passed it in 5.0 minutes with an empty environment on a
 15-core x86_64 machine ("ci: 9 passed, 0 failed" for each level), beside a sign-off run, and
