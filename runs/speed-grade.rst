@@ -287,4 +287,5 @@ What failed or was not checked
   was seen to fail on a copy of the placed DEF with every LVT cell swapped to SLVT
   (``FAIL  slvt-share  17129 of 37873 cells SLVT (45.2%), at most 25%``).
 - The CI flow reaches placement repair only. A clean clone of commit 3d0d51e passed ``make
-  ci`` for the three levels side by side in 5.0 minutes (9 steps passed for each).
+  ci`` for the three levels side by side in 5.0 minutes (9 steps passed for each), and one of
+  commit ccbaf3f, with the L4 walk, in 4.7 minutes (10 steps for each).
