@@ -5,8 +5,8 @@ set out $::env(CLASS_REPORT)
 # endpoints under the setup target (ps) are counted
 set target [expr {[info exists ::env(CLASS_TARGET)] ? $::env(CLASS_TARGET) : 0.05 * $::env(CORE_PERIOD)}]
 
-# slow corner; placed stages by the placement estimate, later ones by the
-# global routes' estimate with the tree's clocks
+# slow corner; placed stages by the placement estimate, the tree by the same
+# with its clocks, routed ones by extracted parasitics
 foreach lib [concat $slow_libs $macro_libs] {
   read_liberty $lib
 }
@@ -22,8 +22,10 @@ if {$stage in {place place_opt scan clock_gates}} {
   if {$stage eq "cts"} {
     estimate_parasitics -placement
   } else {
-    global_route -allow_congestion
-    estimate_parasitics -global_routing
+    extract_parasitics -ext_model_file $rc_rules
+    set spef [file rootname $out].spef
+    write_spef $spef
+    read_spef $spef
   }
 }
 

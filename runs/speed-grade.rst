@@ -197,6 +197,56 @@ Release 1.6 against the grade
      - 1.2005 Gpps
      - 1.4006 Gpps
 
+Setup by class on the final databases at SS, by the flow's timer with extracted parasitics
+(``make setup-classes CLASS_STAGE=final CLASS_TARGET=120``, commit after 298e3f9, on the
+build of the grade and on the build of commit 29a764a that repeats release 1.6), worst slack
+of each class, "over 120" where no endpoint of the class lies under 120 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.6 at 833 ps (ps)
+     - grade at 714 ps (ps)
+   * - pipeline gate copies' enables from ``hdr_valid``
+     - +111.4
+     - +52.2 (the held copies over 120)
+   * - rank 0 gate clones' enables from ``hdr_valid``
+     - +116.8
+     - +63.2
+   * - rules, rank 5
+     - +83.8
+     - +64.0
+   * - key outputs
+     - over 120
+     - +75.2
+   * - SRAM write data
+     - +86.5
+     - +80.7
+   * - template read into the byte index, rank 7
+     - +80.4
+     - +80.9
+   * - header inputs into the window's rank 0
+     - over 120
+     - +88.2
+   * - register port read word
+     - +95.7
+     - +92.6
+   * - merge, rank 10
+     - +96.9
+     - +97.6
+   * - parser, ranks 1 to 4
+     - +97.2
+     - +101.9
+   * - SRAM enables
+     - +101.9
+     - +102.1
+
+The grade's repair held the template read and the merge at the derivative's slack, and the
+period's 119 ps came out of the classes that start at an input port or end at an output port,
+whose budgets are absolute, and out of the rules. The flow's timer reads the worst path
+7 ps under sign-off's +59.1 ps.
+
 The release 1.6 column is that of run record "Spare cells" and of a build of commit 29a764a
 (clock report, final figures), which repeats release 1.6 byte for byte. The grade's figures
 come from the recorded sign-off, ``make clock-report``, ``make composition`` and ``make
