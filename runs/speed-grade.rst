@@ -198,7 +198,7 @@ Release 1.6 against the grade
      - 1.4006 Gpps
 
 Setup by class on the final databases at SS, by the flow's timer with extracted parasitics
-(``make setup-classes CLASS_STAGE=final CLASS_TARGET=120``, commit after 298e3f9, on the
+(``make setup-classes CLASS_STAGE=final CLASS_TARGET=120``, commit 45bdcc8, on the
 build of the grade and on the build of commit 29a764a that repeats release 1.6), worst slack
 of each class, "over 120" where no endpoint of the class lies under 120 ps:
 
