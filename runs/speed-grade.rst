@@ -299,6 +299,65 @@ files for ECO 1, which has no synthesis of its own). The GDS files differ in the
 stamps only. The grade's files from the release run equal those of the recorded sign-off's
 build, and its shift SDC views bound the crossings by 714 ps.
 
+Timing models
+-------------
+
+``make TOP=eumeces_prs_x6_fast grade-compare`` writes each arc's largest change against
+release 1.6's model over the breakpoints both tables reach (``grade_compare/*.tsv`` in the
+build folder). For the functional model at SS of the release run, by port group, the median
+over the arcs of each arc's largest change and the largest of all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - tables
+     - median (ps)
+     - largest (ps)
+   * - ``hdr_data`` setup and hold
+     - 4,096
+     - -0.87
+     - -134.27
+   * - ``hdr_valid``, ``hdr_len``, ``hdr_port`` setup and hold
+     - 64
+     - -2.2 to -30.2
+     - -77.49
+   * - ``key_data`` delay, transition
+     - 768, 768
+     - -40.51, -1.33
+     - -162.31, -365.12
+   * - ``key_offsets``, ``key_profile``, ``key_type`` delay
+     - 140
+     - +18.9 to +51.3
+     - +106.58
+   * - ``key_offsets``, ``key_profile``, ``key_type`` transition
+     - 140
+     - +175.1 to +208.9
+     - +244.34
+   * - ``key_valid``, ``key_status`` delay
+     - 24
+     - -124.38, +7.32
+     - -166.84
+   * - ``reg_*`` checks, delays and transitions
+     - 316
+     - +0.57 to +2.98
+     - -46.60
+   * - ``rst_core_n``, ``rst_reg_n`` checks
+     - 8
+     - -1.37, -0.60
+     - -17.91
+   * - ``clk_core`` insertion, minimum period and pulse width
+     - 4
+     - -60.59
+     - -102.58 (minimum period 752.6 to 650.0)
+
+Most largest changes lie at a table's outer breakpoints (the largest load or slew). The
+output transitions of ``key_offsets``, ``key_profile`` and ``key_type`` grow by about
+175 to 209 ps at the largest load, where repair drove them with other cells than in release
+1.6, and those of ``key_data`` and ``key_valid`` shrink. At the specified loads every port
+meets its budget, as sign-off shows, and the chip re-times with the grade's models. The
+files of the other five models are in the same folder.
+
 Mutants
 -------
 
