@@ -353,8 +353,10 @@ over the arcs of each arc's largest change and the largest of all:
 
 Most largest changes lie at a table's outer breakpoints (the largest load or slew). The
 output transitions of ``key_offsets``, ``key_profile`` and ``key_type`` grow by about
-175 to 209 ps at the largest load, where repair drove them with other cells than in release
-1.6, and those of ``key_data`` and ``key_valid`` shrink. At the specified loads every port
+175 to 209 ps at the largest load, and those of ``key_data`` and ``key_valid`` shrink, as
+repair sized the output buffers otherwise: in the release runs' final netlists 180 of the 471
+key outputs are driven by HB1xp67 and 31 by SLVT buffers in the grade, against 138 and none in
+release 1.6. At the specified loads every port
 meets its budget, as sign-off shows, and the chip re-times with the grade's models. The
 files of the other five models are in the same folder.
 
