@@ -199,7 +199,8 @@ cycles of both clocks. The register port's requester is reset with the port and 
    * - reset alone
      - at the ports
    * - core reset
-     - ``key_valid`` stays low for every header already in the pipeline. Headers are ignored
+     - ``key_valid`` is low from the third rising edge of ``clk_core`` after ``rst_core_n``
+       falls, and the keys registered at the first two edges still leave. Headers are ignored
        until the third rising edge of ``clk_core`` at which ``rst_core_n`` is high. Rules,
        status and control are cleared and the SRAMs keep their contents, so every header then
        gets profile 0. An access already performed is acknowledged once, and one not yet

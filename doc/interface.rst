@@ -176,9 +176,7 @@ The port is a four-phase handshake on ``clk_reg``. The requester drives ``reg_ad
 ``reg_write`` and ``reg_wdata``, raises ``reg_req`` and holds all four until ``reg_ack``
 rises. It then lowers ``reg_req``, and may raise it again for the next access once
 ``reg_ack`` has fallen. For a read, ``reg_rdata`` holds the word while ``reg_ack`` is high.
-For a write it is zero, and it is zero while ``reg_ack`` is low. A rule, status, control,
-configuration or unmapped access is acknowledged within 20 ``clk_reg`` cycles of
-``reg_req`` rising.
+For a write it is zero, and it is zero while ``reg_ack`` is low.
 
 The request crosses into ``clk_core`` through a two-flop synchronizer, and address, write
 flag and data are held in ``clk_reg`` registers while it is high. The core performs the
@@ -188,11 +186,20 @@ is low. ``reg_ack`` holds through the first rising edge of ``clk_reg`` after ``r
 while the core's done is still seen high is held in the port and taken once done has been
 seen low, so a completion never acknowledges a later request.
 
-Rules, status, control and unmapped addresses are served as soon as the request is seen in
-``clk_core``. An SRAM access waits for the first cycle in which rank 6 carries no valid
-header, and is performed in that cycle. Under line rate about one cycle in 126 is idle, but a
-header may arrive in every cycle, and an SRAM access then waits as long as that lasts. Rule
-and status accesses never wait.
+Rules, status, control, configuration and unmapped addresses are served as soon as the
+request is seen in ``clk_core``, and such an access is acknowledged within 20 ``clk_reg``
+cycles of ``reg_req`` rising. An SRAM access is performed in one cycle, the first one after
+its synchronized request in which rank 5 holds no valid header. That is cycle t + 6 for a
+cycle t in which ``hdr_valid`` is low. The access is performed no later than the first such
+cycle that begins two ``clk_reg`` cycles and four ``clk_core`` cycles after ``reg_req``
+rises, and is acknowledged within 20 ``clk_reg`` cycles of the cycle in which it is
+performed. For a request that meets a reset, these bounds count from the end of the internal
+reset, core or register.
+
+Under line rate about one cycle in 120 is idle, but a header may arrive in every cycle, and
+an SRAM access then waits as long as that lasts. The port carries one access at a time, so
+an access requested after a waiting SRAM access waits with it. A register reset ends the
+wait, and the SRAM access is then performed once or not at all.
 
 Register map
 ~~~~~~~~~~~~
@@ -298,15 +305,16 @@ Outcomes where requests meet
    * - case
      - outcome
    * - register write to an SRAM while headers read the same profile
-     - The write is performed in a cycle in which rank 6 is idle. Headers that read the SRAM
-       before that cycle use the old word and those after it the new one. No header sees a
-       mixture, since a word is written whole.
+     - The write is performed in a cycle in which rank 5 holds no valid header. Headers that
+       read the SRAM before that cycle use the old word and those after it the new one. No
+       header sees a mixture, since a word is written whole.
    * - register read of an SRAM under traffic
-     - Performed in an idle rank-6 cycle, returning the stored word. It does not disturb any
-       header.
+     - Performed in a cycle in which rank 5 holds no valid header, returning the stored word.
+       It does not disturb any header.
    * - SRAM access when no idle cycle comes
-     - Waits, with ``reg_ack`` low, until the first idle cycle. Rule, status and control
-       accesses are not delayed.
+     - Waits, with ``reg_ack`` low, until the first cycle in which rank 5 holds no valid
+       header, and an access requested after it waits with it. Rule, status and control
+       accesses themselves are not delayed.
    * - rule rewrite under traffic
      - The rule changes whole in one cycle, at the write of its second word. Every header
        uses either the complete old rule or the complete new rule, and once a header has used
@@ -331,8 +339,9 @@ Resets
      - outcome
    * - core reset, no access in flight
      - Valid bits, rules, the staged rule word, status and control are cleared. SRAMs keep
-       their contents. Headers are ignored until two ``clk_core`` edges after
-       ``rst_core_n`` rises.
+       their contents. ``key_valid`` is low from the third rising edge of ``clk_core`` after
+       ``rst_core_n`` falls, and the keys registered at the first two edges still leave.
+       Headers are ignored until two ``clk_core`` edges after ``rst_core_n`` rises.
    * - core reset with an access already performed
      - The access is acknowledged once, during or after the reset.
    * - core reset with an access not yet performed
@@ -362,4 +371,5 @@ Power-up
 ~~~~~~~~
 
 Both resets are held together for at least four cycles of both clocks before the first
-access.
+access. Afterwards a reset of one domain holds its pin low for at least one cycle of its
+clock.

@@ -73,7 +73,8 @@ position where its layer can start, so the walk is only the definition of the re
        begins at *q* = *p* + 2.
    * - MPLS
      - When the EtherType is 0x8847 or 0x8848, labels of 4 bytes follow at *q*, *q* + 4 and
-       *q* + 8. Each label must be within length (else truncated). The bottom-of-stack bit is
+       *q* + 8. Each label must be within length (else truncated). A label cut by
+       ``hdr_len`` is truncated, whatever its bottom-of-stack bit. The bottom-of-stack bit is
        bit 0 of the label's third byte. The first label with that bit set ends the stack, and
        L3 starts after it. Three labels without it are a parse error. The L3 type after MPLS
        follows the version nibble (bits 7:4 of the first L3 byte): 4 is IPv4, 6 is IPv6, and
@@ -269,8 +270,9 @@ A rule spans two register words. The first word is staged, and the whole rule ch
 ``clk_core`` cycle when the second word is written. A header takes the rule set as it stood in
 the cycle that the header spent in rank 5, so no header ever sees half of a rule. The staged
 word is tagged with its rule number. A second word written to a rule whose number does not
-match the tag, or with nothing staged, keeps that rule's present first word. Every write of a second word commits its rule and clears the tag, and a core reset clears
-it too.
+match the tag, or with nothing staged, keeps that rule's present first word. Every write of a
+second word commits its rule and clears the tag, and a core reset clears it too. No other
+access changes the staged word or its tag.
 
 Extractors
 ~~~~~~~~~~
@@ -301,7 +303,7 @@ Extractor *e* holds one 28-bit template word per profile in its own 64 x 28 SRAM
 
 The field's byte index is the anchor's offset plus the byte offset. The field is taken when
 the word passes parity, the extractor is enabled, the anchor is present and both bytes lie
-within length (``index + 1 <= hdr_len``). The index is the full sum (up to 221) and never
+within length (``index + 1 <= hdr_len``). The index is the full sum (up to 253) and never
 wraps. A field with a zero mask is still taken. A taken field is the 16-bit field at the index ANDed
 with the mask, and sets its status bit. Otherwise the field is zero and its status bit is
 clear. Note that a disabled extractor gives zero, not an older packet's field.
@@ -431,7 +433,8 @@ A core reset clears every valid bit, the rules (every header then gets profile 0
 rule word, the status register and the control register. SRAMs keep their contents. Headers
 are ignored while the internal core reset is active. The first header accepted after release
 is the one sampled at the third rising edge of ``clk_core`` at which ``rst_core_n`` is high.
-Headers already in the pipeline when the internal reset starts give no key.
+``key_valid`` is low from the third rising edge of ``clk_core`` after ``rst_core_n`` falls,
+and the keys registered at the first two edges still leave.
 
 A register reset clears the register port's request, held data and acknowledge. A request
 raised after it is taken only once the core's done has been seen low. The core pipeline is
