@@ -127,7 +127,7 @@ The test command is `make ci` (run by `.ci/run`, which installs make, Tcl, Pytho
 It runs the three levels side by side at 4 threads each: sign-off's bench, coverage and mutant
 checks, the enable, L4 walk and reset checks, the flow through placement repair with its placed checks,
 equivalence of the placed netlist with the RTL, early sign-off, and the floorplan and scan
-checks. A clean clone of commit ccbaf3f passed it in 4.7 minutes with an empty environment on a
+checks. A clean clone of commit 63dd517 passed it in 6.0 minutes with an empty environment on a
 15-core x86_64 machine ("ci: 10 passed, 0 failed" for each level), and one of commit cf8a020
 took 13 minutes beside other runs. CI stops at placement repair, so the clock trunk, the spare
 report and both ECOs, which need the later stages or the routed database, are left to `make`
